@@ -1,0 +1,265 @@
+Dedisp tile implementation plan
+===============================
+
+The dedisp tile is a two-stage subband dedispersion engine for one beam of the
+FRB search back-end. It takes 256-channel, 8-bit spectra that the corner turn
+has already shifted to the tile's base DM, and sums them along 8 coarse DMs
+times ``FINE_LANES`` fine DMs, 256 trials at the planned 32 lanes. It is built
+in sky130 (sky130_fd_sc_hd and the kit's OpenRAM macros) at 75 MHz as one
+hardened level, ``dedisp``, which is timed and signed off flat. The ports,
+registers and beat formats are given in the interface specification.
+
+Data flow
+---------
+
+=========================  ======================  ===================================================
+unit                       module                  function
+=========================  ======================  ===================================================
+input writer               ``dd_input_writer``     takes one beat in two cycles, writes four channels a
+                                                   cycle into the history, checks framing
+channel history            ``dd_channel_history``  H0 to H3, four 256x32 SRAMs, 16 spectra
+delay generator            ``dd_delay_gen``        slope SRAM (a fifth 256x32), eight step registers,
+                                                   coarse delays for stage 1, fine offsets for stage 2
+stage-1 lanes              ``dd_stage1_lane`` x 8  one per coarse DM, four accumulators each
+partial-series buffer      ``dd_partial_buffer``   P0 to P3, four 512x32 SRAMs, window read and rotation
+fine lanes                 ``dd_fine_lane`` x F    one per fine DM, four accumulators each
+sequencer                  ``dd_sequencer``        spectrum and pass counters, interlocks, warm-up, stop,
+                                                   lane clock enables
+output                     ``dd_output``           beat order, holding buffer, AXI4-Stream master
+register file and port     ``dd_regs``,            core registers, and the ``clk_cfg`` front end with
+                           ``dd_cfg_port``         the handshake
+wrappers                   ``dd_sram_256x32``,     macros, ``sdlclkp`` clock gates, synchronizers
+                           ``dd_sram_512x32``,
+                           ``dd_clock_gate``,
+                           ``dd_sync``,
+                           ``dd_reset_sync``
+=========================  ======================  ===================================================
+
+A pass ``q`` produces samples ``4q`` to ``4q+3`` of every trial. Delays look
+back in time, so sample ``T`` needs spectra up to ``T`` and no later.
+
+Channel history
+~~~~~~~~~~~~~~~
+
+Spectrum ``t`` belongs to group ``g = (t / 4) mod 4`` and takes byte
+``t mod 4`` of its words. Channel ``ch`` of group ``g`` is stored in SRAM
+``(g + ch) mod 4`` at address ``ch``. The four channels that one half-beat
+writes go to four different SRAMs, and the three groups that stage 1 reads
+together for one channel lie in three different SRAMs at the same address.
+Port 0 writes with a one-hot byte mask and port 1 reads.
+
+The history holds 4 groups of 4 spectra, 256 x 32 bits per SRAM. Stage-1 pass
+``q`` reads groups ``q-2`` to ``q`` (spectra ``4q-8`` to ``4q+3``) one channel
+a cycle while the writer fills group ``q+1``, so a read and a write never meet
+on one address. The writer starts a spectrum of group ``G`` only once stage-1
+pass ``G-2``, the last reader of that slot, has issued all of its reads.
+
+Stage 1
+~~~~~~~
+
+Pass ``q`` starts once spectrum ``4q+3`` has been accepted and takes 256
+cycles. The 12 bytes of channel ``ch`` are broadcast to the 8 lanes. Lane ``c``
+takes the 4 bytes that start at ``8 - d1(c, ch)`` and adds them to its 4
+accumulators. At each subband end it hands 4 partials for series ``(c, s)`` to
+the partial buffer and clears. A partial is at most ``32 * 255 = 8160``, which
+needs 13 bits, and a final sum at most ``8 * 8160 = 65280``, so 16-bit slots
+never overflow.
+
+Partial-series buffer
+~~~~~~~~~~~~~~~~~~~~~
+
+Sample ``t`` of series ``(c, s)`` lies in bank ``(t / 2) mod 4``, at address
+``{8c + s, (t / 8) mod 8}``, slot ``t mod 2``. The four banks of 512 x 32 bits
+therefore hold 64 samples of all 64 series. Port 0 takes the 16 words that the
+stage-1 lanes write at each subband end, two banks at a time. Port 1 reads a
+16-slot, 256-bit window in two cycles, two words from each bank, which is
+rotated into time order and held for the 4 cycles of a step.
+
+Stage 2
+~~~~~~~
+
+Pass ``q`` starts once stage-1 pass ``q`` has written its last partials and
+stage-2 pass ``q-1`` has ended. It steps through coarse DM ``c`` and then
+subband ``s``, 4 cycles a step, 256 cycles in all. For step ``(c, s)`` the
+window starts at ``t0 = 4q - base(c, s)``, with ``base`` as the interface
+specification defines it, so the window never reaches samples newer than
+``4q+3`` or older than ``4q-48``. Fine lane ``f`` gets the 4-bit offset
+``base(c, s) - d2(c, f, s)`` and adds window slots ``offset + k`` to
+accumulator ``k`` over the 4 cycles. The delay generator forms all offsets of a
+step during the step before it. After ``s = 7`` the lanes hand their sums to
+the output and clear.
+
+Interlocks and margins
+~~~~~~~~~~~~~~~~~~~~~~
+
+Stage-1 pass ``p`` writes the slots of samples ``4p`` to ``4p+3``, which last
+held samples ``4p-64`` to ``4p-61``. Only stage-2 pass ``p-4`` and older read
+those, since pass ``r`` reads samples ``4r-48`` to ``4r+3``. Stage-1 pass ``p``
+starts only when stage-2 pass ``p-2`` has at most 64 cycles left, which implies
+that stage-2 pass ``p-3`` has ended, so one pass of margin remains. At the
+sustained rate stage-2 pass ``p-2`` ends about 10 cycles after stage-1 pass
+``p`` is due, inside the 64-cycle window, so the interlock costs nothing. After
+a stall of the output, the same rule holds the input until stage 2 is back
+within 64 cycles of its nominal lag, so that the latency bound returns.
+
+=====================================  =================  ==========================
+quantity                               cycles             from
+=====================================  =================  ==========================
+spectrum at the sustained rate         64                 32 beats, one in two cycles
+stage-1 pass                           256                one channel a cycle
+stage-2 pass                           256                64 steps of 4 cycles
+time between the slot's last read and  768                three passes of 256
+its overwrite
+work in that time                      512                two stage passes
+=====================================  =================  ==========================
+
+Rates and latency
+~~~~~~~~~~~~~~~~~
+
+Input is one beat in two cycles, so a spectrum takes 64 cycles and stage 1
+runs at the input rate with no idle cycle between passes. Output is
+``4 * FINE_LANES`` beats a pass, 50% of the cycles at 32 lanes and 62.5% at
+40. At the sustained rate sample ``4q`` waits 192 cycles for spectrum
+``4q+3``, then about 256 + 256 cycles for the two stages and some 40 cycles of
+pipeline and output, about 745 cycles against the specification's 900. Below
+the sustained rate a sample also waits for the rest of its pass, so with
+spectra every ``P`` cycles the bound is ``3P + 600``, and sample ``4q`` passes
+900 cycles once spectra come slower than about one in 115 cycles. The
+four-sample pass of the requirements makes this wait unavoidable, and the case
+is left to the top level.
+
+Backpressure on ``m_axis_tready`` stops stage 2 at its lane clock gates, then
+stage 1 at the pass interlock, and then ``s_axis_tready``.
+
+Warm-up and stop
+~~~~~~~~~~~~~~~~
+
+Samples before spectrum 0 of a run are not real. Sample ``T`` of stage 2 needs
+partials back to ``T - 48``, and those need spectra back to ``T - 56``, so
+passes 0 to 13 send no beats and the first sample sent is 56. Clearing the run
+bit stops the input at a spectrum boundary, completes every pass whose spectra
+are in, and then idles. A new run starts only once the last one has ended,
+because a new pass 0 would otherwise overwrite partials that the last passes
+of the old run still read.
+
+Clocking
+--------
+
+=============  ========  =================================================================
+clock          period    clocks
+=============  ========  =================================================================
+``clk_core``   13.333    everything but the register-port front end, both pins of every SRAM
+``clk_cfg``    40.0      the ``clk_cfg`` half of ``dd_cfg_port``, scan chain 8
+=============  ========  =================================================================
+
+The two clocks are asynchronous. In scan shift both run at 40 ns. Setup
+uncertainty is 400 ps and hold uncertainty 50 ps, with 5% derating of cells and
+wires early and late, and 10% on the SRAMs, whose Liberty is typical only.
+
+The SRAMs register their inputs on the rising edge and drive read data after
+the falling edge. A register sits at each macro's read pins, inside the
+wrapper, and takes the data at the next rising edge, so that path has half a
+period, about 6.67 ns less the macro's access time. Every macro input is driven
+straight from a register.
+
+The stage-1 lanes and the fine lanes take their clocks through
+``sky130_fd_sc_hd__sdlclkp`` gates, enabled only while their stage works. The
+gate's test enable is ``scan_en``, so every lane shifts in scan. The clock tree
+balances the SRAM clock pins with the registers that capture their half-period
+reads, and the gated lane branches with the free ones.
+
+Resets and crossings
+~~~~~~~~~~~~~~~~~~~~
+
+Each reset is asserted asynchronously in its own domain and released there
+through ``dd_reset_sync``. The synchronized reset is carried into the other
+domain by a ``dd_sync`` as a peer-in-reset level, which clears that domain's
+half of the handshake synchronously and holds ``cfg_ack`` low. The request and
+acknowledge toggles pass a ``dd_sync`` and one flop more, so the level always
+arrives first and no flop of a running domain sees an asynchronous edge from
+the other. Address, write data and read data cross held and are sampled only
+when the toggle arrives. Each crossing is bounded in the constraints by a
+maximum delay of one ``clk_core`` period, with hold checks removed.
+
+With ``test_mode`` at 1 the reset pins reach their flops directly, so the
+tester controls both resets. Every register but the SRAM contents is on a scan
+chain. Chains 0 to 7 are on ``clk_core`` and chain 8 on ``clk_cfg``.
+
+Floorplan
+---------
+
+Nine macros fill most of the outline, so the logic lives in the bands between
+them. The macros are
+
+================================================  =====  ==================  ================
+macro                                             count  size (um)           area (um2)
+================================================  =====  ==================  ================
+``sky130_sram_1kbyte_1rw1r_32x256_8``             5      479.78 x 397.50     953,563
+``sky130_sram_2kbyte_1rw1r_32x512_8``             4      683.10 x 416.54     1,138,154
+total                                             9                          2,091,717
+================================================  =====  ==================  ================
+
+The core is sized from the synthesized cell area at 48% utilization, taken as
+cells plus macros over the core, with an aspect ratio of 1.6:1 and the long
+edges north and south. With an estimated 0.45 mm2 of cells this gives a core of
+about 2910 by 1820 um. The figure measured at trial synthesis, and the core
+built on it, are recorded in the run records.
+
+===============  ===========  ========================================================================
+band, from       height (um)  contents
+the south
+===============  ===========  ========================================================================
+south strip      about 130    input writer (south-west), ``dd_regs``, ``dd_cfg_port``, reset
+                              synchronizers, south pins
+row A            398          H0, H1, slope SRAM, H2, H3, all R0, port 0 facing south, port 1 north
+middle channel   about 340    history read registers, stage-1 lanes at the centre, coarse delays,
+                              partial write logic, sequencer
+row B            417          P0 to P3, port 0 facing south, port 1 north, mirrored in pairs
+north strip      about 530    bank read registers, window rotation and broadcast, fine lanes, fine
+                              offsets, output at the north-east corner
+===============  ===========  ========================================================================
+
+Only part of port 1 faces north (read data, ``clk1``, ``csb1`` and two address
+bits). The 512x32 has ``addr1[6:2]`` on its east side near the south end and
+``addr1[8:7]`` on its south edge, and the 256x32 has ``addr1[3:1]`` and
+``addr1[7:4]`` placed alike. Each port-1 address is therefore driven from a
+register at the macro's south-east corner, and these nets count in the gaps'
+track budget. Row B is mirrored in pairs (P0 R0, P1 MY, P2 R0, P3 MY), so each
+gap carries the same port's side pins of both neighbours. A read-data register
+sits within about 100 um of its macro pins, since ``dout`` may drive at most
+27.6 fF.
+
+Row B is 2732 um of macro. In a core of about 2910 um this leaves five gaps of
+about 35 um, the outer two against the core edge. The core width that the
+measured cell area gives is checked against this before the floorplan is
+built, since a smaller cell area narrows the die.
+
+The spectrum pins sit on the west edge beside the writer. The output registers
+sit at the north-east corner, so that both the east pins of the base and the
+north pins of the ECO are within about 500 um. The input path is built from the
+start to the ECO's 6.7 ns budget. The ECO then moves only the output pins,
+reroutes their nets and resizes or adds buffers, within 2% of instances and
+with the clock tree untouched.
+
+Power grid
+~~~~~~~~~~
+
+Signals use met1 to met4. The grid has met4 straps in the channels and met5
+straps across the whole die, which also feed the macros' met4 rings (``vccd1``
+and ``vssd1``). met5 carries nothing else. The static drop is held to 3% of the
+supply per rail, 54 mV at 1.8 V, with each SRAM taken as active at 5 mW.
+
+Verification
+------------
+
+The reference model gives the expected beats of every pass from the input
+spectra, slopes and steps, so the testbench checks every beat exactly. The
+testbench is written from the interface specification. Its workload run
+streams at the sustained rate with ``m_axis_tready`` high, and reports the
+mean cycles per accepted spectrum and the largest latency, which the limits
+hold to 64 and 900. An assertion in the RTL checks that no stage-1 write meets
+a partial-buffer slot that a running stage-2 pass can read, and another in each
+SRAM wrapper that no write meets a read of the same address.
+
+The design is one hardened level, so the sign-off command's flat timing is the
+design's own, and no separate flat timing run exists.
