@@ -51,8 +51,8 @@ spectrum takes at least 64 cycles, which is the sustained rate. A spectrum is
 counted as accepted when its beat 31 is transferred with ``s_axis_tlast`` high.
 Spectra are numbered from 0 at the start of each run.
 
-``s_axis_tready`` is low while ``STATUS.running`` is 0, while either reset is
-in effect, and while the tile holds the input (history slots still to be read,
+``s_axis_tready`` is low while ``STATUS.running`` is 0, while the core reset
+is in effect, and while the tile holds the input (history slots still to be read,
 or stage 2 running late, see `Rates and latency`_). It can be high without
 ``s_axis_tvalid`` and follows the AXI4-Stream rules otherwise.
 
@@ -218,7 +218,8 @@ The port is a four-phase handshake, sampled and driven on the rising edge of
 #. A new request may start in any cycle after ``cfg_ack`` is seen low.
 
 ``cfg_rdata`` is 0 while ``cfg_ack`` is low, and after a write. An access
-takes at most 12 ``clk_cfg`` cycles from ``cfg_req`` to ``cfg_ack``.
+takes at most 12 ``clk_cfg`` cycles from ``cfg_req`` to ``cfg_ack``, and the
+first access after either reset at most 16.
 The request crosses to ``clk_core`` as a toggle through a three-flop
 synchronizer, and the acknowledge comes back alike. Address, write data and
 read data cross held, so they are stable whenever the far side samples them.
@@ -241,9 +242,13 @@ side always sees a reset before any toggle that it moves.
   released,
 * leaves the slope table unchanged,
 * holds ``cfg_ack`` low. A request that is pending or arrives while the core
-  is in reset waits, and is performed once the core is out of reset. A request
-  that the core performed just before the reset is acknowledged, and its effect
-  is then cleared by the reset. Either way each request is acknowledged once.
+  is in reset waits, and is performed once the core is out of reset. This also
+  holds for a request that the core performed less than about four ``clk_cfg``
+  cycles before the reset, whose acknowledge the reset cleared before it
+  crossed. Such a request takes effect after the reset, and whether it also
+  took effect before it is free. A repeated SLOPE_DATA write therefore lands on
+  entry 0, the SLOPE_INDEX after reset. The read data of a read that meets the
+  reset is undefined. Each request is acknowledged exactly once.
 
 ``rst_cfg_n`` alone
 
