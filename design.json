@@ -32,7 +32,19 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=slow +seed=3 +spectrum_period=100",
+      "+test=slow +seed=4 +spectrum_period=128",
+      "+test=registers +seed=5",
+      "+test=delays +seed=6",
+      "+test=framing +seed=7",
+      "+test=winddown +seed=8",
+      "+test=resets +seed=9",
+      "+test=stall +seed=10",
+      "+test=realign +seed=11"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/dedisp_model.sv",

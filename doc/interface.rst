@@ -241,14 +241,12 @@ side always sees a reset before any toggle that it moves.
 * holds ``s_axis_tready`` and ``m_axis_tvalid`` low until the reset has been
   released,
 * leaves the slope table unchanged,
-* holds ``cfg_ack`` low. A request that is pending or arrives while the core
-  is in reset waits, and is performed once the core is out of reset. This also
-  holds for a request that the core performed less than about four ``clk_cfg``
-  cycles before the reset, whose acknowledge the reset cleared before it
-  crossed. Such a request takes effect after the reset, and whether it also
-  took effect before it is free. A repeated SLOPE_DATA write therefore lands on
-  entry 0, the SLOPE_INDEX after reset. The read data of a read that meets the
-  reset is undefined. Each request is acknowledged exactly once.
+* holds ``cfg_ack`` low. A request that rises while the core is in reset
+  waits, and is performed once the core is out of reset. A request that had
+  already been passed to the core when the reset asserted is not passed again.
+  It is acknowledged once the core is out of reset, and it took effect before
+  the reset or not at all, which is free. Its read data is 0. Each request is
+  acknowledged exactly once.
 
 ``rst_cfg_n`` alone
 

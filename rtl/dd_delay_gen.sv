@@ -71,8 +71,12 @@ module dd_delay_gen #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       steps <= '0;
-    end else if (step_we) begin
-      steps[16*step_sel +: 16] <= step_wdata;
+    end else begin
+      for (int s = 0; s < 8; s++) begin
+        if (step_we && step_sel == 3'(s)) begin
+          steps[16*s +: 16] <= step_wdata;
+        end
+      end
     end
   end
 

@@ -1,5 +1,5 @@
 module dedisp #(
-  parameter int FINE_LANES = 32
+  parameter int FINE_LANES = 24
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,
