@@ -241,12 +241,13 @@ side always sees a reset before any toggle that it moves.
 * holds ``s_axis_tready`` and ``m_axis_tvalid`` low until the reset has been
   released,
 * leaves the slope table unchanged,
-* holds ``cfg_ack`` low. A request that rises while the core is in reset
-  waits, and is performed once the core is out of reset. A request that had
-  already been passed to the core when the reset asserted is not passed again.
-  It is acknowledged once the core is out of reset, and it took effect before
-  the reset or not at all, which is free. Its read data is 0. Each request is
-  acknowledged exactly once.
+* holds ``cfg_ack`` low. A request that is in progress when the reset
+  asserts, or that rises within two ``clk_cfg`` cycles after it, is not
+  passed to the core again. It is acknowledged once the core is out of reset,
+  it took effect before the reset or not at all, which is free, and its read
+  data is 0. A request that rises later during the reset waits, and is
+  performed once the core is out of reset. Each request is acknowledged
+  exactly once, and none is performed twice.
 
 ``rst_cfg_n`` alone
 

@@ -20,7 +20,8 @@ module dd_cfg_port (
   typedef enum logic [1:0] {
     PORT_IDLE,
     PORT_WAIT,
-    PORT_HOLD
+    PORT_HOLD,
+    PORT_OWED
   } port_state_t;
 
   typedef enum logic [1:0] {
@@ -41,6 +42,7 @@ module dd_cfg_port (
   logic        acknowledge_arrived;
   logic        start_request;
   logic        acknowledged;
+  logic        owed_acknowledged;
 
   core_state_t core_state;
   logic        cfg_released;
@@ -95,6 +97,7 @@ module dd_cfg_port (
   // request side
   assign start_request = (port_state == PORT_IDLE) && request_pin && core_released;
   assign acknowledged = (port_state == PORT_WAIT) && (acknowledge_arrived == request_toggle) && core_released;
+  assign owed_acknowledged = (port_state == PORT_OWED) && core_released;
 
   always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
     if (!rst_cfg_n) begin
@@ -106,8 +109,9 @@ module dd_cfg_port (
     end
   end
 
-  // a request cut off by a core reset goes back to idle and is issued again
-  // once the core is out of reset, because cfg_req is still held
+  // a request cut off by a core reset may already have been performed, so it
+  // is not issued again and is acknowledged with read data 0 once the core is
+  // out of reset
   always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
     if (!rst_cfg_n) begin
       port_state <= PORT_IDLE;
@@ -120,8 +124,13 @@ module dd_cfg_port (
         end
         PORT_WAIT: begin
           if (core_in_reset) begin
-            port_state <= PORT_IDLE;
+            port_state <= PORT_OWED;
           end else if (acknowledged) begin
+            port_state <= PORT_HOLD;
+          end
+        end
+        PORT_OWED: begin
+          if (owed_acknowledged) begin
             port_state <= PORT_HOLD;
           end
         end
@@ -159,6 +168,9 @@ module dd_cfg_port (
     end else if (acknowledged) begin
       cfg_ack <= 1'b1;
       cfg_rdata <= held_we ? 32'd0 : read_data_hold;
+    end else if (owed_acknowledged) begin
+      cfg_ack <= 1'b1;
+      cfg_rdata <= 32'd0;
     end else if (core_in_reset || !request_pin) begin
       cfg_ack <= 1'b0;
       cfg_rdata <= 32'd0;
