@@ -23,3 +23,14 @@ vars = { MODE = "func" }
 name = "shift"
 sdc = ["constraints/dedisp.sdc"]
 vars = { MODE = "shift" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the registers after synthesis, and the chains are stitched after placement"
+
+[power]
+workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"

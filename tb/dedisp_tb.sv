@@ -1362,6 +1362,19 @@ module dedisp_tb;
     if (recovered_max > 3 * SUSTAINED_PERIOD + LATENCY_BASE)
       fail($sformatf("latency %0d after recovery", recovered_max));
     $display("FIGURE recovered_latency_cycles %0d", recovered_max);
+
+    // a stall long enough to hold the input at the history interlock
+    start_run();
+    source_limit = 100;
+    source_on = 1;
+    wait_passes(passes_checked + 1, 3, 20000);
+    while (!m_axis_tvalid)
+      @(posedge clk_core);
+    sink_hold_low = 2500;
+    wait_cycles(2510);
+    wait_spectra(100, 3, 40000);
+    source_on = 0;
+    stop_run(4000);
   endtask
 
   task automatic test_registers();
