@@ -1,0 +1,57 @@
+Integration notes
+=================
+
+The dedisp tile is one hardened block with nine SRAM macros inside. It is
+delivered as GDS, LEF, Liberty, a netlist, SPEF and the constraints of its two
+modes, built by ``make`` from this repository. Four copies make up the beam
+search of the chip, each with its own DM window set by its slopes and steps.
+
+Clocks and resets
+-----------------
+
+``clk_core`` (75 MHz) and ``clk_cfg`` (25 MHz) are independent and may have
+any phase relation. Both must run while either reset is asserted, and each
+reset must be held low for at least 160 ns. The two resets may be applied in
+any order. The interface specification gives what each reset alone does to
+the stream and register ports.
+
+In scan shift both clocks run at 40 ns, ``scan_en`` is 1 and ``test_mode`` is 1,
+which takes both resets straight from their pins. Chains 0 to 7 shift on
+``clk_core`` and chain 8 on ``clk_cfg``. In functional use ``scan_en`` and
+``test_mode`` are tied to 0.
+
+Pins and budgets
+----------------
+
+================================  ===========  ===========================================
+interface                         edge         budget in and out
+================================  ===========  ===========================================
+spectrum input ``s_axis_*``       west         5.3 ns, and built for the ECO's 6.7 ns
+DM output ``m_axis_*``            east         5.3 ns (ECO revision: north edge, 7.1 ns)
+register port ``cfg_*``           south        18 ns on ``clk_cfg``
+clocks, resets, test and scan     south        scan and test pins 40% of the period
+================================  ===========  ===========================================
+
+Budgets count from the mean clock arrival at the tile's registers. Every port
+is driven and loaded as a ``sky130_fd_sc_hd__buf_4`` and 10 fF in the
+constraints. The output bus leaves from the north-east corner, so that the ECO
+revision can move it to the north edge without moving its registers.
+
+Power
+-----
+
+The tile's grid is met4 and met5 straps, with met5 running across the whole die
+to be joined by the top level's grid. Signals use met1 to met4 only, so met5 is
+free for the top level except over the tile's own straps. The static drop
+budget of the tile is 3% of the supply per rail, and the top level's own drop
+adds to it.
+
+Open points for the top level
+-----------------------------
+
+* Below the sustained input rate a sample also waits for the rest of its
+  four-sample pass, so the latency is ``3P + 600`` cycles for spectra every
+  ``P`` cycles, and passes 900 cycles at about one spectrum in 100 cycles. The
+  time-stamping at the top level must allow for it.
+* After the output has been held, the input is held in turn until stage 2 is
+  back on time. The corner turn must buffer the spectra that arrive meanwhile.
