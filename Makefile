@@ -107,3 +107,18 @@ clean:
 # the test command of the README and of continuous integration
 check:
 	flow/check.sh
+
+stitch: $(BUILD)/stitch/dedisp.odb
+cts: $(BUILD)/cts/dedisp.odb
+
+$(BUILD)/stitch/inputs.sha256: $(BUILD)/place/dedisp.odb FORCE
+	$(call hash,$(FLOW_COMMON) flow/stitch.tcl constraints/dedisp.sdc $(BUILD)/place/dedisp.odb)
+
+$(BUILD)/stitch/dedisp.odb: $(BUILD)/stitch/inputs.sha256
+	$(call run,stitch,$(OPENROAD) flow/stitch.tcl)
+
+$(BUILD)/cts/inputs.sha256: $(BUILD)/stitch/dedisp.odb FORCE
+	$(call hash,$(FLOW_COMMON) flow/cts.tcl constraints/dedisp.sdc $(BUILD)/stitch/dedisp.odb)
+
+$(BUILD)/cts/dedisp.odb: $(BUILD)/cts/inputs.sha256
+	$(call run,cts,$(OPENROAD) flow/cts.tcl)

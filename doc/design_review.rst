@@ -32,8 +32,8 @@ run. Runs are named by their testbench plusargs or by their make target.
      - None in the tile, because the four-sample pass fixes the wait. The
        interface specification states the bound ``3P + 600`` and the README
        lists the slow-rate case as open for the top level.
-     - ``+test=workload`` (latency_cycles), ``+test=slow_rate`` (checks the
-       stated bound and prints slow_latency_cycles)
+     - ``+test=workload`` (latency_cycles), ``+test=slow`` at 100 and 128 cycles a
+       spectrum (checks the stated bound and prints slow_latency_cycles)
    * - 3
      - The run bit set again during the wind-down restarts the numbering, and
        the new pass 0 writes over partials that the last passes of the old run
@@ -41,8 +41,8 @@ run. Runs are named by their testbench plusargs or by their make target.
      - moderate
      - A set run bit takes effect only once STATUS.RUNNING is 0, and STEP and
        slope refusals follow STATUS.RUNNING.
-     - ``+test=rerun`` sets the run bit in every cycle of the wind-down and
-       checks every beat of both runs
+     - ``+test=winddown`` sets the run bit in every cycle of the wind-down
+       and checks every beat of both runs
    * - 4
      - A reset of one domain alone changes the write enable into the core's
        registers inside a ``clk_core`` setup window, or clears the flop that
@@ -83,8 +83,8 @@ run. Runs are named by their testbench plusargs or by their make target.
      - serious
      - The stage-1 interlock of finding 1 also holds the input while stage 2
        is more than 64 cycles late, so stage 2 returns to its nominal lag.
-     - ``+test=stall_recovery`` measures the latency of beats whose spectra
-       arrive 1,024 cycles or more after the stall
+     - ``+test=stall`` measures the latency of beats whose spectra arrive
+       1,024 cycles or more after the stall
    * - 9
      - ``rst_cfg_n`` alone clears the request toggle to 0 while both toggles
        are 1. If the toggle crosses before the peer-in-reset level, the core
@@ -94,7 +94,11 @@ run. Runs are named by their testbench plusargs or by their make target.
      - Each toggle passes one flop more than the peer-in-reset level, and is
        acted on only while that level is low.
      - ``+test=resets`` with the reset edges swept against both clocks, and
-       the slope index and contents read back after each reset
+       the slope index and contents read back after each reset. The RTL
+       synchronizers always settle in two cycles in simulation, so a first
+       stage that settles a cycle late is not modelled by the testbench.
+       It was modelled only in a unit bench of the register port, which is
+       not kept in the repository.
    * - 10
      - ``rst_core_n`` alone after beats 0 to 12 of a spectrum leaves beat 13
        offered. The writer takes it as beat 0, and every later spectrum is

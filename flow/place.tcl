@@ -17,7 +17,8 @@ global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1
 
 # Each register on a macro output is put at its pin, north of a pin on the north edge and south of
 # one on the south edge, because the pins may drive only 27.6 fF and read data lands half a period
-# late. Legalization then packs the registers beside the macro.
+# late. Buffers that the placer put between pin and register are taken out again, and legalization
+# then packs the registers beside the macro.
 set halo [expr {round(6.0 * [[block] getDbUnitsPerMicron])}]
 foreach macro [[block] getInsts] {
     if {![[$macro getMaster] isBlock]} continue
@@ -25,21 +26,40 @@ foreach macro [[block] getInsts] {
     foreach pin [$macro getITerms] {
         set net [$pin getNet]
         if {![$pin isOutputSignal] || $net eq "NULL"} continue
-        set registers {}
-        foreach load [$net getITerms] {
-            if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
-                lappend registers [$load getInst]
+        set chain {}
+        while {1} {
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend loads $iterm
+                }
             }
+            if {[llength $loads] != 1} break
+            set load [lindex $loads 0]
+            set inst [$load getInst]
+            if {[[$inst getMaster] isSequential]} {
+                if {[llength $chain]} {
+                    $load disconnect
+                    $load connect [$pin getNet]
+                    foreach buffer $chain {
+                        set output [[$buffer findITerm X] getNet]
+                        odb::dbInst_destroy $buffer
+                        odb::dbNet_destroy $output
+                    }
+                }
+                lassign [$pin getAvgXY] found x y
+                if {$y > ([$box yMin] + [$box yMax]) / 2} {
+                    set y [expr {[$box yMax] + $halo}]
+                } else {
+                    set y [expr {[$box yMin] - $halo - [[$inst getMaster] getHeight]}]
+                }
+                $inst setLocation $x $y
+                break
+            }
+            if {![regexp {__(buf|clkbuf)_} [[$inst getMaster] getName]]} break
+            lappend chain $inst
+            set net [[$inst findITerm X] getNet]
         }
-        if {[llength $registers] != 1} continue
-        set register [lindex $registers 0]
-        lassign [$pin getAvgXY] found x y
-        if {$y > ([$box yMin] + [$box yMax]) / 2} {
-            set y [expr {[$box yMax] + $halo}]
-        } else {
-            set y [expr {[$box yMin] - $halo - [[$register getMaster] getHeight]}]
-        }
-        $register setLocation $x $y
     }
 }
 

@@ -13,8 +13,9 @@ on a separate clock. It is built in sky130 (sky130_fd_sc_hd and five
 
 ## Targets and results
 
-Figures come from commit `FIGURES_COMMIT`, run `make place` at 8 threads and
-`signoff run signoff/dedisp.toml --only lock,design,bench,coverage,mutants`.
+Figures come from commit `7bb98d5`, runs `make groute` at 8 threads and
+`signoff run signoff/dedisp.toml --only lock,design,bench,coverage,mutants`
+(records in `runs/`).
 Timing at placement uses estimated parasitics and ideal clocks, so it is no
 sign-off figure.
 
@@ -24,10 +25,10 @@ sign-off figure.
 | latency at the sustained rate | at most 900 cycles | 735 | bench `test=workload` |
 | latency after an output stall | at most 900 cycles | 774 | bench `test=stall` |
 | latency at one spectrum in 100 cycles | 900 (stated bound 3P + 600) | 843, open for the top level | bench `test=slow` |
-| cells | about 38,000 (FINE_LANES 24 to 40) | 41,966 at 24 lanes | `make synth` |
-| clk_core setup at ss_100C_1v60, placed | met at 13.333 ns | PLACE_WNS | `make place` |
-| clk_core setup, global route | met at 13.333 ns | GROUTE_WNS | `make groute` |
-| outline | 1.6:1 at 48% | DIE, 48.0% | `make floorplan` |
+| cells | about 38,000 (FINE_LANES 24 to 40) | 45,763 at 24 lanes | `make synth` |
+| clk_core setup at ss_100C_1v60, placed | met at 13.333 ns | +1.18 ns worst slack | `make place` |
+| clk_core setup, global route | met at 13.333 ns | +0.10 ns worst slack, no overflow | `make groute` |
+| outline | 1.6:1 at 48% | 2919.16 x 1822.40 um die, 48.0% | `make floorplan` |
 | coverage | 90% lines and branches | 99.7% and 99.6% | `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 control | passed, 4 survivors | `signoff --only mutants` |
 | layers | signals met1 to met4 | met1 to met4 | floorplan check |
