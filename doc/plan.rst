@@ -51,8 +51,11 @@ Port 0 writes with a one-hot byte mask and port 1 reads.
 The history holds 4 groups of 4 spectra, 256 x 32 bits per SRAM. Stage-1 pass
 ``q`` reads groups ``q-2`` to ``q`` (spectra ``4q-8`` to ``4q+3``) one channel
 a cycle while the writer fills group ``q+1``, so a read and a write never meet
-on one address. The writer starts a spectrum of group ``G`` only once stage-1
-pass ``G-2``, the last reader of that slot, has issued all of its reads.
+on one address. The writer starts group ``G`` only once stage-1 pass ``G-2``,
+the last reader of that slot, is past channel 224, since the writer, at four
+channels a cycle, cannot then overtake its reads. The group also waits until
+stage 1 may start pass ``G-1``, which keeps spectra at the input, not in the
+history, while stage 2 is late.
 
 Stage 1
 ~~~~~~~

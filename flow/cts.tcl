@@ -89,7 +89,7 @@ proc ungated_leaves {root} {
         foreach pin [$net getITerms] {
             if {![$pin isInputSignal]} continue
             set master [[$pin getInst] getMaster]
-            if {[string match *__clkbuf_* [$master getName]]} {
+            if {[regexp {__(clk)?buf_} [$master getName]]} {
                 lappend pending [[[$pin getInst] findITerm X] getNet]
             } elseif {[$master isSequential] && ![string match *sdlclkp* [$master getName]]} {
                 set flops 1
