@@ -130,7 +130,7 @@ foreach {source first_stage} {
     u_rst_core/stage2_reg*/CLK u_cfg/u_core_level_sync/stage1_reg*/D
     u_rst_cfg/stage2_reg*/CLK u_cfg/u_cfg_level_sync/stage1_reg*/D
 } {
-    # The wire into the first stage is held to one core cycle, since the far clock has no phase.
+    # The wire into the first stage is held to one core cycle, as the far clock has no fixed phase.
     set_max_delay $crossing -ignore_clock_latency -from [get_pins $source] -to [get_pins $first_stage]
     # No hold check across unrelated clocks.
     set_false_path -hold -from [get_pins $source] -to [get_pins $first_stage]

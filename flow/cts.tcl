@@ -43,6 +43,15 @@ foreach clock {clk_core clk_cfg} {
     [$root findITerm A] connect $net
     [$root findITerm X] connect $trunk
 }
+
+# A clock gate drives a whole lane through one buffer, which an sdlclkp_1 leaves far over the
+# slew limit, so the gates take the largest size.
+set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+foreach inst [[block] getInsts] {
+    if {[string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+        $inst swapMaster $gate_master
+    }
+}
 detailed_placement
 
 # The tree builder gives the macros a tree of their own, which it balances poorly against the
@@ -62,9 +71,9 @@ foreach inst [[block] getInsts] {
 # clock tree
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list {sky130_fd_sc_hd__clkbuf_16} \
     -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 40 \
-    -apply_ndr none -dont_use_dummy_load
+    -sink_clustering_levels 2 -apply_ndr none -dont_use_dummy_load
 
-repair_clock_nets -max_wire_length 400
+repair_clock_nets
 
 # The builder drives up to 32 leaf buffers from one clkbuf_4, whose slew then breaks the limit,
 # so every buffer that feeds other clock buffers takes the largest size.
@@ -77,6 +86,87 @@ foreach inst [[block] getInsts] {
             break
         }
     }
+}
+
+# The builder drives up to 30 cluster buffers from one buffer, whose far inputs then break the
+# slew limit. Such loads are split into groups of four by position, each behind a buffer of its
+# own at the middle of its group.
+set group_limit 4
+set split 0
+foreach net [[block] getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match *__clkbuf_* [[[$driver getInst] getMaster] getName]]} continue
+    set loads {}
+    foreach pin [$net getITerms] {
+        if {[$pin isInputSignal]} {
+            if {![string match *__clkbuf_* [[[$pin getInst] getMaster] getName]]} {
+                set loads {}
+                break
+            }
+            lassign [[$pin getInst] getLocation] x y
+            lappend loads [list $x $y $pin]
+        }
+    }
+    if {[llength $loads] <= $group_limit} continue
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr {([llength $loads] + $group_limit - 1) / $group_limit}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+        set group [lsort -integer -index 1 [lrange $loads $first [expr {$first + $size - 1}]]]
+        set sum_x 0
+        set sum_y 0
+        foreach load $group {
+            lassign $load x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set name "clkbuf_split_[incr split]"
+        set buffer [odb::dbInst_create [block] $root_master $name]
+        $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        set branch [odb::dbNet_create [block] "clknet_split_$split"]
+        $branch setSigType CLOCK
+        foreach load $group {
+            set pin [lindex $load 2]
+            $pin disconnect
+            $pin connect $branch
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $branch
+    }
+}
+puts "split clock nets into $split groups"
+
+# The trunk from each root buffer to the first branch is over a millimetre long, so a repeater
+# is placed halfway along it.
+set repeater_reach [expr {round(400.0 * [[block] getDbUnitsPerMicron])}]
+foreach clock {clk_core clk_cfg} {
+    set trunk [[block] findNet "${clock}_trunk"]
+    set root [[block] findInst "${clock}_root"]
+    lassign [$root getLocation] root_x root_y
+    set sum_x 0
+    set sum_y 0
+    set loads [lsearch -all -inline -not [$trunk getITerms] [$root findITerm X]]
+    foreach pin $loads {
+        lassign [[$pin getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set far_x [expr {$sum_x / [llength $loads]}]
+    set far_y [expr {$sum_y / [llength $loads]}]
+    if {abs($far_x - $root_x) + abs($far_y - $root_y) < $repeater_reach} continue
+    set repeater [odb::dbInst_create [block] $root_master "${clock}_repeater"]
+    $repeater setLocation [expr {($root_x + $far_x) / 2}] [expr {($root_y + $far_y) / 2}]
+    $repeater setPlacementStatus PLACED
+    set branch [odb::dbNet_create [block] "${clock}_trunk_far"]
+    $branch setSigType CLOCK
+    foreach pin $loads {
+        $pin disconnect
+        $pin connect $branch
+    }
+    [$repeater findITerm A] connect $trunk
+    [$repeater findITerm X] connect $branch
 }
 
 # leaves of each clock that no clock gate feeds
@@ -141,9 +231,47 @@ write_db $out/dedisp.odb
 
 # reports with estimated wires
 estimate_parasitics -placement
-report_clock_skew -setup > $out/skew.rpt
-report_clock_skew -hold >> $out/skew.rpt
-report_clock_latency > $out/latency.rpt
+foreach corner {slow fast} {
+    report_clock_skew -setup -scenes $corner > $out/skew_$corner.rpt
+    report_clock_skew -hold -scenes $corner >> $out/skew_$corner.rpt
+    report_clock_latency -scenes $corner > $out/latency_$corner.rpt
+}
+
+# clock arrival at the slow corner by kind of sink
+set sinks [dict create]
+foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        foreach pin {clk0 clk1} {
+            dict lappend sinks sram [get_pins "[$inst getName]/$pin"]
+        }
+        continue
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || ![$master isSequential]} continue
+    set pin [get_pins "[$inst getName]/CLK"]
+    if {[string match *sdlclkp* [$master getName]]} {
+        dict lappend sinks "clock gate" $pin
+    } elseif {[string match *gclk* [[$clock getNet] getName]]} {
+        dict lappend sinks "gated flop" $pin
+    } elseif {[string match *clk_cfg* [[$clock getNet] getName]]} {
+        dict lappend sinks "clk_cfg flop" $pin
+    } else {
+        dict lappend sinks "clk_core flop" $pin
+    }
+}
+set report [open $out/sink_latency.rpt w]
+puts $report [format "%-14s %6s %8s %8s %8s" sink count min mean max]
+dict for {kind pins} $sinks {
+    set arrivals [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]
+    set total 0.0
+    foreach arrival $arrivals {
+        set total [expr {$total + $arrival}]
+    }
+    puts $report [format "%-14s %6d %8.3f %8.3f %8.3f" $kind [llength $arrivals] [lindex $arrivals 0] \
+        [expr {$total / [llength $arrivals]}] [lindex $arrivals end]]
+}
+close $report
 set summary [open $out/summary.rpt w]
 foreach corner {slow fast} {
     set scene [sta::find_scene $corner]

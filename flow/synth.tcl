@@ -35,6 +35,7 @@ set constraints [open $out/abc.constr w]
 puts $constraints "set_driving_cell sky130_fd_sc_hd__buf_1"
 puts $constraints "set_load 0.005"
 close $constraints
+
 # ABC maps each module for delay against 10 ns, which leaves the rest of the period to wires and the tree.
 set script "+strash;dch -f;map -D 10000;topo;buffer -c;upsize -c -D 10000;dnsize -c -D 10000;stime -c"
 abc -liberty $cells_lib {*}$dont_use -script $script -constr $out/abc.constr

@@ -1,4 +1,4 @@
-# run-time copies of the sram views for the flow: tclsh flow/views.tcl OUT_DIR
+# run-time copies of the sram views, written to the folder given (tclsh flow/views.tcl DIR)
 set out [lindex $argv 0]
 set kit $env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 file mkdir $out
