@@ -7,7 +7,7 @@ define_corners slow fast
 read_liberty -corner slow $cells_lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 read_liberty -corner fast $cells_lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 
-# The timer refuses a second library of the same name, so the fast corner reads a renamed copy.
+# The timer skips a second library of the same name, so the fast corner reads a renamed copy.
 foreach lib [lsort [glob $views/*.lib]] {
     read_liberty -corner slow $lib
     set file [open $lib]
@@ -68,25 +68,11 @@ foreach inst [[block] getInsts] {
     }
 }
 
-# clock tree
+# Dummy loads are left out, because the builder stops on them (CTS-0118, no physical master for
+# inv_6).
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list {sky130_fd_sc_hd__clkbuf_16} \
     -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 40 \
     -sink_clustering_levels 2 -apply_ndr none -dont_use_dummy_load
-
-repair_clock_nets
-
-# The builder drives up to 32 leaf buffers from one clkbuf_4, whose slew then breaks the limit,
-# so every buffer that feeds other clock buffers takes the largest size.
-foreach inst [[block] getInsts] {
-    if {![string match *__clkbuf_* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm X] getNet]
-    foreach pin [$net getITerms] {
-        if {[$pin isInputSignal] && [string match *__clkbuf_* [[[$pin getInst] getMaster] getName]]} {
-            $inst swapMaster $root_master
-            break
-        }
-    }
-}
 
 # The builder drives up to 30 cluster buffers from one buffer, whose far inputs then break the
 # slew limit. Such loads are split into groups of four by position, each behind a buffer of its

@@ -5,7 +5,7 @@ read_constraints
 set out build/dedisp/stitch
 set_routing_layers -signal met1-met4 -clock met3-met4
 
-# The clock port behind a pin, through buffers and clock gates.
+# clock port behind a pin, through buffers and clock gates
 proc clock_source {iterm} {
     set net [$iterm getNet]
     while {[llength [$net getBTerms]] == 0} {
@@ -52,8 +52,8 @@ proc distance {inst x y} {
     return [expr {abs($ix - $x) + abs($iy - $y)}]
 }
 
-# Each chain runs from the end nearer its scan_in pin, and never ends on the first stage of a
-# synchronizer, whose output must reach only the second stage when it leaves the block.
+# Each chain starts at the end nearer its scan_in pin. No chain ends on the first stage of a
+# synchronizer, because the crossing check fails a first stage that reaches a port.
 proc orient {chain port} {
     lassign [[[block] findBTerm $port] getFirstPinLocation] found x y
     if {[distance [lindex $chain end] $x $y] < [distance [lindex $chain 0] $x $y]} {
@@ -79,7 +79,7 @@ for {set i 0} {$i < 8} {incr i} {
 }
 lappend chains [orient [serpentine [dict get $flops clk_cfg] $strip] "scan_in\[8\]"]
 
-# Stitch each chain, from its scan_in pin through every flop's Q to the next SCD.
+# chains from each scan_in pin through every Q to the next SCD
 proc output_net {inst} {
     set pin [$inst findITerm Q]
     set net [$pin getNet]
@@ -143,7 +143,7 @@ foreach chain $chains {
     incr index
 }
 
-# Remove ties left without a load.
+# ties left without a load
 foreach inst [[block] getInsts] {
     if {![string match *conb* [[$inst getMaster] getName]]} continue
     set used 0
@@ -171,7 +171,7 @@ while {[llength $pending]} {
     set pending [lassign $pending net]
     dict set enables $net 1
     foreach pin [$net getITerms] {
-        if {[$pin isInputSignal] && [string match *__buf_* [[[$pin getInst] getMaster] getName]]} {
+        if {[$pin isInputSignal] && [regexp {__(clk)?buf_} [[[$pin getInst] getMaster] getName]]} {
             lappend pending [[[$pin getInst] findITerm X] getNet]
         }
     }
