@@ -64,8 +64,9 @@ module dd_delay_gen #(
   logic [8:0]  lane_delay [FINE_LANES];
   logic [6:0]  lane_spread [FINE_LANES];
   logic [FINE_LANES-1:0] lane_behind;
-  logic        fine_clamped;
-  logic        offset_clamped;
+  logic [FINE_LANES-1:0] lane_clamped;
+  logic [FINE_LANES-1:0] lane_report;
+  logic        coarse_report;
 
   // step registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -224,13 +225,10 @@ module dd_delay_gen #(
   // a lane with d2 at or above the base must be clamped at 48, and then the base is 48 too, so its
   // offset is 0. otherwise offset = min(12, base - d2).
   always_comb begin
-    fine_clamped = 1'b0;
-    offset_clamped = 1'b0;
     for (int f = 0; f < FINE_LANES; f++) begin
       lane_spread[f] = {1'b0, offset_base} - {1'b0, lane_delay[f][5:0]};
       lane_behind[f] = (lane_delay[f][8:6] != 3'd0) || lane_spread[f][6];
-      fine_clamped = fine_clamped || (lane_delay[f] > FINE_LIMIT);
-      offset_clamped = offset_clamped || (!lane_behind[f] && (lane_spread[f][5:0] > OFFSET_LIMIT));
+      lane_clamped[f] = (lane_delay[f] > FINE_LIMIT) || (!lane_behind[f] && (lane_spread[f][5:0] > OFFSET_LIMIT));
     end
   end
 
@@ -249,11 +247,26 @@ module dd_delay_gen #(
   end
 
   // clamp reports
+  // each lane's clamp is registered beside its offset and gathered a cycle later, because the
+  // lanes' offset registers are spread over the north strip and one gate tree across them missed
+  // the period with routed wires
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coarse_report <= 1'b0;
+      lane_report <= '0;
+    end else begin
+      coarse_report <= slope_stage[3] && coarse_clamped;
+      for (int f = 0; f < FINE_LANES; f++) begin
+        lane_report[f] <= fetch_stage[3] && lane_clamped[f];
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       set_delay <= 1'b0;
     end else begin
-      set_delay <= (slope_stage[3] && coarse_clamped) || (fetch_stage[3] && (fine_clamped || offset_clamped));
+      set_delay <= coarse_report || (lane_report != '0);
     end
   end
 
