@@ -11,10 +11,10 @@ included. DRC is not run before routing.
 record     commit       stage reached   WNS (ns)  TNS (ns)  hold WNS  overflow  DRC   area (um2)    decided
 =========  ===========  ==============  ========  ========  ========  ========  ====  ============  =============================
 001        a0d9321      synthesis       n/a       n/a       n/a       n/a       n/a   n/a           FINE_LANES 24 by cell count
-003        7bb98d5      global route    0.00      0.00      +0.32     0         n/a   630,101       floorplan and flow as built
+003        9e70cfc      global route    -1.62     -1.62     +0.32     0         n/a   629,591       clamp gather missed the period
+003        1ab24e7      global route    0.00      0.00      +0.31     0         n/a   627,274       clamp reports registered per lane
 =========  ===========  ==============  ========  ========  ========  ========  ====  ============  =============================
 
-At placement the worst setup slack was +1.18 ns (``s_axis_tlast`` into the
-input writer at the 6.7 ns budget of the ECO) and the worst hold slack +0.30
-ns. At global route the worst setup slack was +0.10 ns
-(``u_delay/base_coarse_reg`` into ``u_delay/base_multiple``, 38 cells).
+WNS and TNS are those of global route. At placement the worst setup slack was
++1.18 ns before and +1.09 ns after the fix of record 003, both on
+``s_axis_tlast`` into the input writer at the 6.7 ns budget of the ECO.

@@ -13,7 +13,7 @@ on a separate clock. It is built in sky130 (sky130_fd_sc_hd and five
 
 ## Targets and results
 
-Figures come from commit `7bb98d5`, runs `make groute` at 8 threads and
+Figures come from commit `1ab24e7`, runs `make groute` and
 `signoff run signoff/dedisp.toml --only lock,design,bench,coverage,mutants`
 (records in `runs/`).
 Timing at placement uses estimated parasitics and ideal clocks, so it is no
@@ -26,8 +26,8 @@ sign-off figure.
 | latency after an output stall | at most 900 cycles | 774 | bench `test=stall` |
 | latency at one spectrum in 100 cycles | 900 (stated bound 3P + 600) | 843, open for the top level | bench `test=slow` |
 | cells | about 38,000 (FINE_LANES 24 to 40) | 45,763 at 24 lanes | `make synth` |
-| clk_core setup at ss_100C_1v60, placed | met at 13.333 ns | +1.18 ns worst slack | `make place` |
-| clk_core setup, global route | met at 13.333 ns | +0.10 ns worst slack, no overflow | `make groute` |
+| clk_core setup at ss_100C_1v60, placed | met at 13.333 ns | +1.09 ns worst slack | `make place` |
+| clk_core setup, global route | met at 13.333 ns | +0.74 ns worst slack, no overflow | `make groute` |
 | outline | 1.6:1 at 48% | 2919.16 x 1822.40 um die, 48.0% | `make floorplan` |
 | coverage | 90% lines and branches | 99.7% and 99.6% | `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 control | passed, 4 survivors | `signoff --only mutants` |
@@ -43,10 +43,16 @@ synthesis through placement and global route with the floorplan of the plan.
 
 Open:
 
-* The design is not signed off. Clock tree, scan stitching, detailed routing,
-  GDS and the full `signoff run` have not been run, so every routed check
-  (slack with parasitics, electrical, antennas, grid and IR drop, power, DRC,
-  LVS, equivalence, crossings, gate-level simulation) is open.
+* The design is not signed off. Detailed routing, GDS and the full
+  `signoff run` have not been run, so every routed check (slack with
+  parasitics, electrical, antennas, grid and IR drop, power, DRC, LVS,
+  equivalence, crossings, gate-level simulation) is open, and so are the
+  project's own scan shift simulation and four-state simulation.
+* Scan stitching (`make stitch`, nine chains) and the clock tree (`make cts`)
+  exist as first versions outside the test command. On the placement before
+  record 003 the tree left 21 clock-slew violations up to 0.66 ns against
+  0.5 ns and about 1.9 ns of clk_core skew at the slow corner, and
+  `flow/groute.tcl` still reads the placed database, not the tree's.
 * Four mutants survive the testbench. Each is explained in
   `runs/002-mutants.rst`, and none is shown to be reachable at the ports.
 * Below the sustained input rate the latency is `3P + 600` cycles and passes
