@@ -4,7 +4,8 @@ Dedisp tile implementation plan
 The dedisp tile is a two-stage subband dedispersion engine for one beam of the
 FRB search back-end. It takes 256-channel, 8-bit spectra that the corner turn
 has already shifted to the tile's base DM, and sums them along 8 coarse DMs
-times ``FINE_LANES`` fine DMs, 256 trials at the planned 32 lanes. It is built
+times ``FINE_LANES`` fine DMs. ``FINE_LANES`` was planned at 32 and set to 24
+after trial synthesis, which gives 192 trials. It is built
 in sky130 (sky130_fd_sc_hd and the kit's OpenRAM macros) at 75 MHz as one
 hardened level, ``dedisp``, which is timed and signed off flat. The ports,
 registers and beat formats are given in the interface specification.
@@ -204,9 +205,9 @@ total                                             9                          2,0
 
 The core is sized from the synthesized cell area at 48% utilization, taken as
 cells plus macros over the core, with an aspect ratio of 1.6:1 and the long
-edges north and south. With an estimated 0.45 mm2 of cells this gives a core of
-about 2910 by 1820 um. The figure measured at trial synthesis, and the core
-built on it, are recorded in the run records.
+edges north and south. With the 0.414 mm2 of cells of the scan netlist at 24
+lanes this gives a core of 2898.92 by 1800.64 um and a die of 2919.16 by
+1822.40 um, with margins of 10.12 um and 10.88 um on the site grid.
 
 ===============  ===========  ========================================================================
 band, from       height (um)  contents
@@ -232,10 +233,14 @@ gap carries the same port's side pins of both neighbours. A read-data register
 sits within about 100 um of its macro pins, since ``dout`` may drive at most
 27.6 fF.
 
-Row B is 2732 um of macro. In a core of about 2910 um this leaves five gaps of
-about 35 um, the outer two against the core edge. The core width that the
-measured cell area gives is checked against this before the floorplan is
-built, since a smaller cell area narrows the die.
+Row B is 2732 um of macro. Five gaps of about 35 um, the outer two against
+the core edge, would be too narrow for the side pins and the traffic between
+the bands, so P0 and P3 are placed flush with the core edges and the spare
+width goes into the three inner gaps. The floorplan script computes the gap
+from the core that the measured cell area gives, and stops if it is under
+40 um. At 24 lanes the core is 2898.92 by 1800.64 um and each gap 55.2 um.
+Soft placement blockages fill the gaps, so that they carry wires and repair
+buffers only.
 
 The spectrum pins sit on the west edge beside the writer. The output registers
 sit at the north-east corner, so that both the east pins of the base and the
