@@ -49,9 +49,10 @@ Open:
   equivalence, crossings, gate-level simulation) is open, and so are the
   project's own scan shift simulation and four-state simulation.
 * Scan stitching (`make stitch`, nine chains) and the clock tree (`make cts`)
-  exist as first versions outside the test command. On the placement before
-  record 003 the tree left 21 clock-slew violations up to 0.66 ns against
-  0.5 ns and about 1.9 ns of clk_core skew at the slow corner, and
+  exist as first versions outside the test command. The tree meets setup
+  (+0.10 ns) and hold (+0.05 ns at the fast corner) with estimated wires, but
+  leaves 32 clock-slew violations up to 0.71 ns against 0.5 ns and about
+  1.5 ns of clk_core skew at the slow corner (`runs/004-clock-tree.rst`), and
   `flow/groute.tcl` still reads the placed database, not the tree's.
 * Four mutants survive the testbench. Each is explained in
   `runs/002-mutants.rst`, and none is shown to be reachable at the ports.
