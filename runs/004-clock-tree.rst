@@ -25,10 +25,11 @@ What is wrong with it:
 * ``electrical.rpt`` lists 32 slew violations on the clock network, up to
   0.71 ns against the 0.5 ns bound, at leaf buffers whose loads are spread
   over about 600 um and at the split buffers that feed them.
-* clk_core latency at the slow corner runs from about 2.4 ns at the lane
-  clock gates to 4.5 ns at the registers, so skew among registers is
-  about 1.5 ns, which hold repair absorbs with buffers and which costs port
-  budget.
+* ``skew_slow.rpt`` shows clk_core registers at 3.30 ns and 4.54 ns of
+  latency at the slow corner, and the lane clock gates at 2.39 ns, so skew
+  among registers is over 1.2 ns. Hold repair absorbs it with buffers, and it
+  costs port budget. The same stage on the placement before record 003 gave
+  1.5 ns among the ungated registers.
 
 The next run should group leaves by distance rather than by count and balance
 the gated branches against the free ones before any repair. Detailed routing

@@ -51,8 +51,8 @@ Open:
 * Scan stitching (`make stitch`, nine chains) and the clock tree (`make cts`)
   exist as first versions outside the test command. The tree meets setup
   (+0.10 ns) and hold (+0.05 ns at the fast corner) with estimated wires, but
-  leaves 32 clock-slew violations up to 0.71 ns against 0.5 ns and about
-  1.5 ns of clk_core skew at the slow corner (`runs/004-clock-tree.rst`), and
+  leaves 32 clock-slew violations up to 0.71 ns against 0.5 ns and over
+  1.2 ns of clk_core skew at the slow corner (`runs/004-clock-tree.rst`), and
   `flow/groute.tcl` still reads the placed database, not the tree's.
 * Four mutants survive the testbench. Each is explained in
   `runs/002-mutants.rst`, and none is shown to be reachable at the ports.
