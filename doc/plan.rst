@@ -233,6 +233,14 @@ and spread leaves hung one buffer below the builder's leaves, and balanced
 leaf by leaf against the latest leaf. Record 011 gives both trees side by
 side.
 
+The balance runs on estimated wires, and the routed tree departs from it
+where a wire routes far worse than its estimate. In the base of release 1.0
+the first stretch of the north-east leg extracts at twice its estimated
+capacitance, and the fine lanes under it arrive 0.37 ns later than the other
+sinks at ss, about 0.37 ns of sign-off's 0.93 ns clock skew figure (record
+013). A later base should route the trunk and its legs on met3 and met4
+under a non-default rule, or balance once more on the routed extraction.
+
 Resets and crossings
 ~~~~~~~~~~~~~~~~~~~~
 

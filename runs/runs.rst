@@ -44,11 +44,15 @@ record  commit    setup   hold    clk slew  slew     antenna  DRC   LVS   IR dro
 010     0d6ddc7   +0.588  +0.037  86.6      0        pass     pass  pass  0.05%     192.5    668,312   PASS
 011     1574100   +0.652  +0.081  106.4     0        pass     pass  pass  0.05%     174.3    634,512   PASS
 012     1574100   +0.652  +0.081  106.4     0        pass     pass  pass  0.05%     174.4    634,667   PASS (ECO revision)
+013     e127cfd   +0.652  +0.081  106.4     0        pass     pass  pass  0.05%     174.3    634,512   PASS, release 1.0
+013     e127cfd   +0.652  +0.081  106.4     0        pass     pass  pass  0.05%     174.4    634,667   PASS, release 1.0 (ECO)
 ======  ========  ======  ======  ========  =======  =======  ====  ====  ========  =======  ========  ==========================
 
 A commit with a plus ran with the working changes that record names. Record
 011 is the base with the clock tree built per floorplan group and closure to
-margins, and record 012 the ECO revision on it, timed at its own budgets. Hold in
+margins, and record 012 the ECO revision on it, timed at its own budgets.
+Record 013 is release 1.0, one ``make signoff`` of both revisions from a clean
+checkout, whose layouts are byte-identical to those of records 011 and 012. Hold in
 record 006 is the worst over modes, -6.69 ns in shift at ss; TNS was not
 recorded for the full runs, since sign-off reports the worst slack and the
 count of endpoints that miss.

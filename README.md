@@ -19,19 +19,21 @@ north-east corner of the north edge.
 
 ## Targets and results
 
-Base figures come from record 011 and ECO figures from record 012 (commit
-`1574100`, `SIGNOFF_ARGS=--record make signoff` in its two halves, see the
-records; sign-off figures in `runs/signoff.csv`). Timing is sign-off's own,
-with its extraction at every corner and in both modes.
+Figures come from record 013, **release 1.0**: one `SIGNOFF_ARGS=--record
+make signoff` from a clean checkout of commit `e127cfd`, which rebuilt both
+revisions from the RTL and ran sign-off and the project's own checks on both
+(sign-off figures in `runs/signoff.csv`). Every database, GDS and hand-off
+view of that run is byte-identical to those of records 011 (base) and 012
+(ECO revision) on commit `1574100`, the SPEF files' date line aside. Timing is sign-off's own, with its
+extraction at every corner and in both modes.
 Both revisions are **signed off**: `signoff run` ended in SIGNOFF PASS for
 `dedisp` (29 checks passed) and for `dedisp_eco` (30 checks passed),
 with no item pending, and every one of the project's own checks passed on
-both layouts. `signoff run --release` then passed on both configurations on
-the same layouts (30 and 31 checks, record figures within 2%). Release 1.0 is
-not yet named, since a single `make signoff` from a clean checkout has not
-been run on one commit.
+both layouts. `signoff run --release` passed on both configurations on the
+same layouts (30 and 31 checks, record figures within 2%; records 011 and
+012).
 
-| target | specification | base (011) | ECO revision (012) |
+| target | specification | base, release 1.0 (013) | ECO revision, release 1.0 (013) |
 |---|---|---|---|
 | clk_core 75 MHz, setup at ss_100C_1v60 | met, both modes | +0.652 ns func, +11.32 ns shift | +0.652 ns func, +11.32 ns shift |
 | hold at ff_n40C_1v95 (and tt, ss) | met, both modes | +0.081 ns (tt +0.102, ss +0.170) | +0.081 ns (tt +0.102, ss +0.170) |
@@ -39,7 +41,7 @@ been run on one commit.
 | uncertainty | 400 ps setup, 50 ps hold | in the SDC, sdc check passes | same |
 | modes | functional and scan shift at 25 MHz | both timed, both pass | both timed, both pass |
 | full scan, clock gates on idle lanes | every register scanned | 7,125 of 7,125 flops on 9 chains, 32 lane gates; shift simulation passes | same chains; shift simulation passes |
-| spectrum input | 5.3 ns west (ECO 6.7 ns) | met at 5.3 ns, +0.464 ns at 6.7 ns (trial, ss) | met at 6.7 ns (+0.464 ns at ss, ECO stage's own timing) |
+| spectrum input | 5.3 ns west (ECO 6.7 ns) | met at 5.3 ns, +0.464 ns at 6.7 ns (record 012 trial, ss) | met at 6.7 ns (+0.464 ns at ss, ECO stage's own timing) |
 | DM output | 5.3 ns east (ECO 7.1 ns north) | met at 5.3 ns, east edge | met at 7.1 ns on the north edge (`m_axis_tready` +0.745 ns, outputs +4.67 ns at ss, ECO stage's own timing) |
 | register port, south | 18 ns in and out on clk_cfg | met | met |
 | port registers | within 500 ps of the mean arrival | 0.332 ns at ss | 0.332 ns at ss |
@@ -98,28 +100,30 @@ clock-path slew check at every corner and mode and the routed floorplan
 check pass on both layouts, each catching its deliberate fault. The clock
 tree is built per floorplan group with 270 delay cells (2,714 before), and
 closure leaves 80 ps of hold at ff and 0.449 ns of slew for the ECO.
+Release 1.0 is commit `e127cfd`: one `make signoff` from a clean checkout of
+it signed off both revisions (record 013). On the same commit `make proofs`
+proved 6 of 6 in 78 s and `make proofs_fault` rejected 8 of 8 faults, run
+beside the release in a clone of its own.
 
 Open:
 
-* Release 1.0: no release commit is named yet. `signoff run --release`
-  passed on both configurations (layouts of records 011 and 012), but the
-  release's single `make signoff` from a clean checkout has not been run.
 * Below the sustained input rate the latency is `3P + 600` cycles and passes
   900 cycles near one spectrum in 100 cycles (927 at 128). The four-sample pass
   makes this wait unavoidable inside the tile, and it is listed for the top
   level.
-* `make signoff` ran in two halves for records 011 and 012: `make close` from a
-  clean build folder, then the base's and the revision's remaining targets and
-  their halves of `flow/signoff.sh` as their inputs were ready (records 011
-  and 012). A single `make signoff` from a clean checkout has not yet been
-  run on this commit.
 * `make proofs` can leave survivor 10 undecided at its 20-minute limit on a
   loaded machine; it took 37 to 112 s otherwise.
 * The reset runs with late-settling synchronizers run on two seeds in the
   bench, since the bench holds at most twelve runs.
-* Sign-off's clock skew figure rose from 0.669 ns (record 010) to 0.930 ns
-  with the grouped tree and was not traced to its pair of sinks; the port
-  registers stay within 0.332 ns of the mean arrival at ss.
+* Sign-off's clock skew figure is 0.930 ns at ss (0.669 ns in record 010).
+  Record 013 traces it: about 0.4 ns is the spread that the balance left
+  on estimated wires, and about 0.37 ns comes from the fine lanes, which
+  arrive that much later after routing, since one stretch of the north-east
+  trunk leg extracts at twice its estimated capacitance. The port
+  registers stay within 0.332 ns of the mean arrival, and setup and hold pass
+  at every corner. Routing the trunk legs under a non-default rule on met3
+  and met4, or balancing once more on the routed extraction, would change the
+  frozen tree and is left for a later base.
 * The project's clock-path slew check leaves 37 ps at ss on
   `clkbuf_leaf_fix_231/A`, and the ECO cannot change the frozen tree.
 
