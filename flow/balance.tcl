@@ -36,7 +36,7 @@ foreach problem $problems {
 }
 close $report
 
-# The target is the 95th percentile of the leaves in the first round, kept for the later ones.
+# The target (flow/clock_balance.tcl) is taken in the first round and kept for the later ones.
 source flow/clock_balance.tcl
 set buffer_prefix clkbuf_route_${round}_
 set delay_prefix clknet_route_delay_${round}_

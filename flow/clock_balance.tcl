@@ -45,10 +45,15 @@ proc add_buffer {master x y input output} {
 
 # The groups' trees differ in depth and wire, and the gated trees hang a gate below the others.
 # Delay cells go in front of the highest buffer or gate whose leaves arrive early, judged by the
-# 90th percentile of the leaves below it against the 95th percentile of all leaves, taken once in
-# the first round. One cell then serves a whole group or branch, and a few late leaves neither set
-# the target nor hold a branch back. No branch is delayed so far that its latest leaf passes the
-# latest leaf of the tree.
+# 90th percentile of the leaves below it against a target 0.20 ns before the latest leaf, taken
+# once in the first round. One cell then serves a whole group or branch, and a few late leaves
+# neither set the target nor hold a branch back. No branch is delayed so far that its latest leaf
+# passes the latest leaf of the tree. Leaves up to 0.15 ns before the target are left alone, so
+# the leaves end within about 0.35 ns of the latest, inside the 0.45 ns bound on the spread with
+# room for the routed wires. Raising every leaf to the 95th percentile of all leaves, as record
+# 014's run B did, took 604 delay cells and 2.1 mW of clock power; with the inner levels on
+# clkbuf_8 (flow/cts.tcl) the latest leaf stands 0.26 ns above that percentile, so that it would
+# leave the spread near 0.48 ns.
 # Delays at the slow corner in front of a clkbuf_16, as the tree of release 1.1 measured them on
 # placement estimates (0.94 to 0.95, 0.58, 0.40 and 0.22 to 0.23 ns).
 set delay_cells {
@@ -167,7 +172,7 @@ proc balance_clock {clock rounds report {estimate {estimate_parasitics -placemen
         set inserted 0
         set root [[[block] findBTerm $clock] getNet]
         if {![info exists ::balance_target($clock)]} {
-            set ::balance_target($clock) [percentile $times 0.95]
+            set ::balance_target($clock) [expr {$latest - 0.20}]
         }
         leaf_lag $root $::balance_target($clock)
         if {$before ne ""} {

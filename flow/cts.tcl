@@ -268,6 +268,11 @@ close $tree_report
 # The leaves take up to 20 sinks within 60 um, about 70 fF of pins and wire on a clkbuf_16, which
 # keeps the clock pins near 0.1 ns of slew at the typical corner. Dummy loads are left out, because
 # the builder stops on them (CTS-0118, no physical master for inv_6).
+# The levels above the leaves drive only wire and the next level's inputs, and take clkbuf_8: with
+# clkbuf_16 there, the builder's 426 inner buffers drew 10.0 mW of the 26.6 mW of clock power
+# over the workload in record 014's run B, 5.5 mW of it inside the cells. Where a gated lane's
+# tree is too small for a leaf level, an inner buffer drives registers itself, and is made a
+# clkbuf_16 below, like a leaf.
 set gated_nets {}
 foreach net [[block] getNets] {
     if {[string match *gclk [$net getName]]} {
@@ -277,12 +282,31 @@ foreach net [[block] getNets] {
 # The builder splits the list at spaces, so the names go in as one string, braces left out.
 set tree_nets [join [lmap net [concat $strip_nets $gated_nets [[block] findNet clk_cfg_trunk]] {$net getName}] " "]
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
-    -buf_list {sky130_fd_sc_hd__clkbuf_16} -clk_nets $tree_nets \
+    -buf_list {sky130_fd_sc_hd__clkbuf_8} -clk_nets $tree_nets \
     -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60 \
+    -sink_clustering_buffer sky130_fd_sc_hd__clkbuf_16 \
     -macro_clustering_size 4 -macro_clustering_max_diameter 200 -apply_ndr none -dont_use_dummy_load
 repair_clock_nets
 
 source flow/clock_balance.tcl
+
+# Every buffer that drives a register, SRAM or clock-gate clock pin is a clkbuf_16.
+set leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set upsized 0
+foreach net [clock_nets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__clkbuf_8"} continue
+    foreach pin [$net getITerms] {
+        if {[$pin isInputSignal] && ![clock_buffer [$pin getInst]]} {
+            $inst swapMaster $leaf_master
+            incr upsized
+            break
+        }
+    }
+}
+puts "inner tree buffers that drive clock pins, made clkbuf_16: $upsized"
 
 # The clk_cfg trunk from its root buffer to the tree's first buffer gets repeaters too.
 set trunk [[block] findNet clk_cfg_trunk]
