@@ -265,14 +265,12 @@ foreach inst [[block] getInsts] {
 place_tree_cells $repeaters $tree_report
 close $tree_report
 
-# The leaves take up to 20 sinks within 60 um, about 70 fF of pins and wire on a clkbuf_16, which
-# keeps the clock pins near 0.1 ns of slew at the typical corner. Dummy loads are left out, because
-# the builder stops on them (CTS-0118, no physical master for inv_6).
-# The levels above the leaves drive only wire and the next level's inputs, and take clkbuf_8: with
-# clkbuf_16 there, the builder's 426 inner buffers drew 10.0 mW of the 26.6 mW of clock power
-# over the workload in record 014's run B, 5.5 mW of it inside the cells. Where a gated lane's
-# tree is too small for a leaf level, an inner buffer drives registers itself, and is made a
-# clkbuf_16 below, like a leaf.
+# The leaves take up to 20 sinks within 60 um, about 70 fF of pins and wire, on a clkbuf_8; each
+# leaf whose clock pins see more than 0.17 ns of slew at the slow corner is made a clkbuf_16 below,
+# which keeps them near 0.1 ns at the typical corner. With clkbuf_16 at every leaf, as in release
+# 1.0 and record 014's run B, the 254 leaf buffers drew 6.0 mW of run B's 26.6 mW of clock power
+# over the workload, 3.3 mW of it inside the cells. Dummy loads are left out, because the builder
+# stops on them (CTS-0118, no physical master for inv_6).
 set gated_nets {}
 foreach net [[block] getNets] {
     if {[string match *gclk [$net getName]]} {
@@ -282,31 +280,13 @@ foreach net [[block] getNets] {
 # The builder splits the list at spaces, so the names go in as one string, braces left out.
 set tree_nets [join [lmap net [concat $strip_nets $gated_nets [[block] findNet clk_cfg_trunk]] {$net getName}] " "]
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
-    -buf_list {sky130_fd_sc_hd__clkbuf_8} -clk_nets $tree_nets \
+    -buf_list {sky130_fd_sc_hd__clkbuf_16} -clk_nets $tree_nets \
     -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60 \
-    -sink_clustering_buffer sky130_fd_sc_hd__clkbuf_16 \
+    -sink_clustering_buffer sky130_fd_sc_hd__clkbuf_8 \
     -macro_clustering_size 4 -macro_clustering_max_diameter 200 -apply_ndr none -dont_use_dummy_load
 repair_clock_nets
 
 source flow/clock_balance.tcl
-
-# Every buffer that drives a register, SRAM or clock-gate clock pin is a clkbuf_16.
-set leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-set upsized 0
-foreach net [clock_nets] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set inst [$driver getInst]
-    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__clkbuf_8"} continue
-    foreach pin [$net getITerms] {
-        if {[$pin isInputSignal] && ![clock_buffer [$pin getInst]]} {
-            $inst swapMaster $leaf_master
-            incr upsized
-            break
-        }
-    }
-}
-puts "inner tree buffers that drive clock pins, made clkbuf_16: $upsized"
 
 # The clk_cfg trunk from its root buffer to the tree's first buffer gets repeaters too.
 set trunk [[block] findNet clk_cfg_trunk]
@@ -436,6 +416,32 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+
+# A clkbuf_8 that drives clock pins stays one where the slow corner's slew at those pins is at most
+# 0.17 ns on placement estimates. The typical corner's slew there was 0.58 to 0.69 times the slow
+# one's, so that leaves about 0.11 ns of the 150 ps that sign-off allows at the typical corner, and
+# room for the routed wire; a clkbuf_8 leaf of 20 sinks reached 0.150 ns at the typical corner.
+estimate_parasitics -placement
+set leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set upsized 0
+foreach net [clock_nets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__clkbuf_8"} continue
+    set worst 0.0
+    foreach pin [$net getITerms] {
+        if {![$pin isInputSignal] || [clock_buffer [$pin getInst]]} continue
+        set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+        set worst [expr {max($worst, [get_property [get_pins $name] slew_max_rise])}]
+    }
+    if {$worst > 0.17} {
+        $inst swapMaster $leaf_master
+        incr upsized
+    }
+}
+puts "clkbuf_8 drivers of clock pins made clkbuf_16 for slew: $upsized"
+
 proc split_slow_nets {limit} {
     for {set round 1} {$round <= 2} {incr round} {
         estimate_parasitics -placement
