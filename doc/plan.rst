@@ -253,12 +253,31 @@ Leaf level
 
 OpenROAD's tree builder then builds each group's tree and each lane gate's
 tree from ``clkbuf_16`` cells, with leaf clusters of at most 20 sinks within
-60 um. A leaf of 20 flop clock pins (about 36 fF) and the wire of a 60 um
-cluster (about 200 um, 30 fF) loads a ``clkbuf_16`` with about 70 fF, where
-its output transition is about 0.09 ns at the typical corner and 0.15 ns at
-the slow one. That keeps the clock pins inside the 150 ps that sign-off allows
-at the typical corner and far inside the 0.5 ns bound at the slow one. The 32
-lane gates are sized to ``sdlclkp_4``, since a gate drives its whole lane.
+60 um under ``clkbuf_8`` leaf buffers. A leaf of 20 flop clock pins (about
+36 fF) and the wire of a 60 um cluster (about 200 um, 30 fF) loads its buffer
+with about 70 fF. On a ``clkbuf_16`` the output transition there is about
+0.09 ns at the typical corner and 0.15 ns at the slow one; on a ``clkbuf_8``
+it reached 0.150 ns at the typical corner on placement estimates, which is
+all that sign-off allows there. After the steps below, every ``clkbuf_8``
+that drives clock pins whose slow-corner slew passes 0.17 ns on placement
+estimates is made a ``clkbuf_16``: the typical corner's slew at those pins
+was 0.58 to 0.69 times the slow one's, so a kept ``clkbuf_8`` leaves its pins
+near 0.11 ns at the typical corner, with room for the routed wire.
+
+With ``clkbuf_16`` at every leaf, as in release 1.0 and run B of record 014,
+the 254 leaf buffers drew 6.0 mW of run B's 26.6 mW of clock power over the
+workload, 3.3 mW of it inside the cells. On the same placement,
+``flow/tree_power.tcl`` (the tree cells' power at the typical corner on
+placement estimates) reads run B's tree at 24.2 mW and the tree with
+``clkbuf_8`` leaves and the balance below at 22.8 mW (67 leaves made
+``clkbuf_16``), with the worst clock-pin slew at the typical corner at
+0.111 ns (0.113 ns before) and the latest clock pin 0.05 ns later.
+``clkbuf_8`` inner levels were tried first: the small gated trees hang
+registers on inner buffers, 224 of which then had to be ``clkbuf_16`` again,
+and the tree came out 0.2 mW dearer than run B's and 0.26 ns later (by a
+first count that took every ``clkbuf`` cell of the design).
+The 32 lane gates are sized to ``sdlclkp_4``, since a gate drives its whole
+lane.
 
 Three steps follow the builder, each written in the clock-tree script, and
 none of them puts a sink deeper than the leaves around it.
@@ -278,12 +297,21 @@ The tree is balanced three times, by one rule: a delay cell (``clkdlybuf4s*`` or
 ``clkbuf_2``, taken at the delays that the tree measured in front of a
 ``clkbuf_16``, 0.95, 0.58, 0.40 and 0.23 ns at the slow corner) goes in front
 of the highest buffer or gate whose leaves arrive early, judged by the 90th
-percentile of the leaves below it against the 95th percentile of all leaves,
-fixed in the first round. A whole group or gated lane is thus delayed at its
-driver or its gate by one or two cells, and a few late leaves neither set the
-target nor hold their branch back. No branch is delayed so far that its
+percentile of the leaves below it against a target 0.20 ns before the latest
+leaf, fixed in the first round. A whole group or gated lane is thus delayed at
+its driver or its gate by one or two cells, and a few late leaves neither set
+the target nor hold their branch back. No branch is delayed so far that its
 latest leaf passes the latest leaf of the tree; in release 1.0 the delay that
 the 90th percentile asked for pushed the rest of a branch past the target.
+
+A leaf up to 0.15 ns before the target gets no cell, so the leaves end within
+about 0.35 ns of the latest on the wires the balance sees: the target follows
+the 0.45 ns bound (Bounds, below), with 0.10 ns left for the wires that come
+after. Run B of record 014 raised every leaf to the 95th percentile of all
+leaves instead, which took 604 delay cells (334 more than release 1.0) for
+2.1 mW of clock power and a spread of 0.375 ns, and with ``clkbuf_8`` inner
+levels the latest leaf stands 0.26 ns above that percentile, where it would
+leave the spread near 0.48 ns.
 
 * The clock-tree stage balances on placement estimates, which take every
   clock wire as the straight distance on met3.
