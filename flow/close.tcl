@@ -172,8 +172,13 @@ foreach net $unresolved {
     set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8] "[file tail $out]_split_buffer_$splits"]
     # halfway along a path clear of the macros: halfway on the straight line can lie inside a
     # macro, and legalization then put the buffer beside the loads, which left the long wire in
-    # front of it (a net across P2 split twice so, 0.636 ns at sign-off in record 014)
-    $buffer setLocation {*}[path_point [leg_path $x0 $y0 [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]] 0.5]
+    # front of it (a net across P2 split twice so, 0.636 ns at sign-off in record 014). The path
+    # runs between the points clear of the macros nearest to the driver and to the far loads'
+    # centre, since that centre can lie inside a macro, from which no clear path leads (a net
+    # with loads on both sides of P3 in record 015's first closure round).
+    lassign [clear_point $x0 $y0] start_x start_y
+    lassign [clear_point [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]] goal_x goal_y
+    $buffer setLocation {*}[path_point [leg_path $start_x $start_y $goal_x $goal_y] 0.5]
     $buffer setPlacementStatus PLACED
     foreach load $far {
         set pin [lindex $load 3]
