@@ -1,9 +1,10 @@
 # The power of the clock-tree cells (every cell that drives a clock net: roots, repeaters, buffers,
 # delay cells and lane gates) at the typical corner on placement estimates, and the worst slew at
-# a register, SRAM or clock-gate clock pin there. It compares trees built on one placement at the
-# clock-tree stage; it is an estimate for that comparison only, with the timer's default switching
-# activity on the data inputs, and not sign-off's power figure, which reads the routed extraction
-# and the workload's activity. It judges nothing and fails only when it cannot run.
+# a register, SRAM or clock-gate clock pin there (antenna diodes left out). It compares trees
+# built on one placement at the clock-tree stage; it is an estimate for that comparison only,
+# with the timer's default switching activity on the data inputs, and not sign-off's power
+# figure, which reads the routed extraction and the workload's activity. It judges nothing and
+# fails only when it cannot run.
 #
 # usage: TREE_DB=build/dedisp/cts/dedisp.odb openroad -no_init -no_splash -exit flow/tree_power.tcl
 source flow/setup.tcl
@@ -36,6 +37,7 @@ foreach net [clock_nets] {
     dict set watts $master [expr {[dict exists $watts $master] ? [dict get $watts $master] + $power : $power}]
     foreach pin [$net getITerms] {
         if {![$pin isInputSignal] || [clock_buffer [$pin getInst]]} continue
+        if {[string match *__diode_* [[[$pin getInst] getMaster] getName]]} continue
         set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
         set slew [get_property [get_pins $name] slew_max_rise]
         if {$slew > $worst} {
