@@ -45,15 +45,14 @@ proc add_buffer {master x y input output} {
 
 # The groups' trees differ in depth and wire, and the gated trees hang a gate below the others.
 # Delay cells go in front of the highest buffer or gate whose leaves arrive early, judged by the
-# 90th percentile of the leaves below it against a target 0.20 ns before the latest leaf, taken
-# once in the first round. One cell then serves a whole group or branch, and a few late leaves
-# neither set the target nor hold a branch back. No branch is delayed so far that its latest leaf
-# passes the latest leaf of the tree. Leaves up to 0.15 ns before the target are left alone, so
-# the leaves end within about 0.35 ns of the latest, inside the 0.45 ns bound on the spread with
-# room for the routed wires. Raising every leaf to the 95th percentile of all leaves, as record
-# 014's run B did, took 604 delay cells and 2.1 mW of clock power; with the inner levels on
-# clkbuf_8 (flow/cts.tcl) the latest leaf stands 0.26 ns above that percentile, so that it would
-# leave the spread near 0.48 ns.
+# 90th percentile of the earliest sinks of the leaves below it against a target 0.20 ns before
+# the latest sink of the tree, taken once in the first round. One cell then serves a whole group
+# or branch, and a few late leaves neither set the target nor hold a branch back. No branch is
+# delayed so far that its latest sink passes the latest sink of the tree. Leaves whose earliest
+# sink is up to 0.15 ns before the target are left alone, so the sinks end within about 0.35 ns
+# of the latest, inside the 0.45 ns bound on the spread with room for the routed wires. Raising
+# every leaf to the 95th percentile of all leaves, as record 014's run B did, took 604 delay
+# cells and 2.1 mW of clock power.
 # Delays at the slow corner in front of a clkbuf_16, as the tree of release 1.1 measured them on
 # placement estimates (0.94 to 0.95, 0.58, 0.40 and 0.22 to 0.23 ns).
 set delay_cells {
@@ -63,24 +62,24 @@ set delay_cells {
     0.23 sky130_fd_sc_hd__clkbuf_2
 }
 
-# mean arrival at the sinks of each leaf net, and the nets below each net
+# the mean, earliest and latest arrival at the sinks of each leaf net, and the nets below each net
 proc clock_graph {clock} {
-    global arrival children
+    global arrival early late children
     set arrival [dict create]
+    set early [dict create]
+    set late [dict create]
     set children [dict create]
     set pending [list [[[block] findBTerm $clock] getNet]]
     while {[llength $pending]} {
         set pending [lassign $pending net]
-        set total 0.0
-        set count 0
+        set times {}
         dict set children $net {}
         foreach pin [$net getITerms] {
             if {![$pin isInputSignal]} continue
             set inst [$pin getInst]
             if {[clock_sink $pin]} {
                 set name [[$pin getMTerm] getName]
-                set total [expr {$total + [get_property [get_pins "[$inst getName]/$name"] arrival_max_rise]}]
-                incr count
+                lappend times [get_property [get_pins "[$inst getName]/$name"] arrival_max_rise]
                 continue
             }
             set output [$inst findITerm X]
@@ -99,27 +98,37 @@ proc clock_graph {clock} {
             dict lappend children $net $below
             lappend pending $below
         }
-        if {$count} {
-            dict set arrival $net [expr {$total / $count}]
+        if {[llength $times]} {
+            dict set arrival $net [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            dict set early $net [tcl::mathfunc::min {*}$times]
+            dict set late $net [tcl::mathfunc::max {*}$times]
         }
     }
 }
 
-# arrivals of the leaves below a net, and the lag of their 90th percentile behind the target
 proc percentile {values fraction} {
     set values [lsort -real $values]
     lindex $values [expr {int($fraction * ([llength $values] - 1))}]
 }
-# The room of a net is what its latest leaf may be delayed before it passes the latest leaf of the
-# whole tree, so that a delay cell never makes the tree's latest leaf later.
+# The lag of a net is how far the 90th percentile of the earliest sinks of the leaves below it
+# falls behind the target. Its room is what its latest sink may be delayed before it passes the
+# latest sink of the whole tree, so that a delay cell never makes the tree's latest sink later.
+# Earliest and latest sinks, not leaf means, since the bound is on the spread over every sink:
+# balanced on leaf means, release 1.1's candidate left 0.35 ns between the means and 0.46 ns
+# between the sinks at sign-off (record 015). Returns {earliest latest} of each leaf below.
 proc leaf_lag {net target} {
-    global arrival children lag room
-    set below [expr {[dict exists $arrival $net] ? [list [dict get $arrival $net]] : {}}]
+    global early late children lag room
+    set below [expr {[dict exists $early $net] ? [list [list [dict get $early $net] [dict get $late $net]]] : {}}]
     foreach child [dict get $children $net] {
         lappend below {*}[leaf_lag $child $target]
     }
-    dict set lag $net [expr {[llength $below] ? $target - [percentile $below 0.9] : 0.0}]
-    dict set room $net [expr {[llength $below] ? $::balance_ceiling - [tcl::mathfunc::max {*}$below] : 0.0}]
+    if {[llength $below]} {
+        dict set lag $net [expr {$target - [percentile [lmap leaf $below {lindex $leaf 0}] 0.9]}]
+        dict set room $net [expr {$::balance_ceiling - [tcl::mathfunc::max {*}[lmap leaf $below {lindex $leaf 1}]]}]
+    } else {
+        dict set lag $net 0.0
+        dict set room $net 0.0
+    }
     return $below
 }
 
@@ -159,13 +168,14 @@ proc balance {net credit} {
 # insertion of the round's delay cells (after legalizes them)
 proc balance_clock {clock rounds report {estimate {estimate_parasitics -placement}} {before {}} \
     {after detailed_placement}} {
-    global arrival lag room inserted
+    global arrival early late lag room inserted
     set log [open $report a]
     for {set round 1} {$round <= $rounds} {incr round} {
         {*}$estimate
         clock_graph $clock
         set times [lsort -real [dict values $arrival]]
-        set latest [lindex $times end]
+        set earliest [tcl::mathfunc::min {*}[dict values $early]]
+        set latest [tcl::mathfunc::max {*}[dict values $late]]
         set lag [dict create]
         set room [dict create]
         set ::balance_ceiling $latest
@@ -179,8 +189,8 @@ proc balance_clock {clock rounds report {estimate {estimate_parasitics -placemen
             {*}$before
         }
         balance $root 0.0
-        puts $log [format "%s  leaves %d  earliest %.3f  median %.3f  latest %.3f  target %.3f  delay cells %d" \
-            $clock [llength $times] [lindex $times 0] [lindex $times [expr {[llength $times] / 2}]] $latest \
+        puts $log [format "%s  leaves %d  earliest sink %.3f  median leaf %.3f  latest sink %.3f  target %.3f  delay cells %d" \
+            $clock [llength $times] $earliest [lindex $times [expr {[llength $times] / 2}]] $latest \
             $::balance_target($clock) $inserted]
         if {$inserted == 0} break
         {*}$after
