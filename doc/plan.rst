@@ -297,17 +297,21 @@ The tree is balanced three times, by one rule: a delay cell (``clkdlybuf4s*`` or
 ``clkbuf_2``, taken at the delays that the tree measured in front of a
 ``clkbuf_16``, 0.95, 0.58, 0.40 and 0.23 ns at the slow corner) goes in front
 of the highest buffer or gate whose leaves arrive early, judged by the 90th
-percentile of the leaves below it against a target 0.20 ns before the latest
-leaf, fixed in the first round. A whole group or gated lane is thus delayed at
-its driver or its gate by one or two cells, and a few late leaves neither set
-the target nor hold their branch back. No branch is delayed so far that its
-latest leaf passes the latest leaf of the tree; in release 1.0 the delay that
-the 90th percentile asked for pushed the rest of a branch past the target.
+percentile of the earliest sinks of the leaves below it against a target
+0.20 ns before the latest sink of the tree, fixed in the first round. A whole
+group or gated lane is thus delayed at its driver or its gate by one or two
+cells, and a few late leaves neither set the target nor hold their branch
+back. No branch is delayed so far that its latest sink passes the latest sink
+of the tree; in release 1.0 the delay that the 90th percentile asked for
+pushed the rest of a branch past the target.
 
-A leaf up to 0.15 ns before the target gets no cell, so the leaves end within
-about 0.35 ns of the latest on the wires the balance sees: the target follows
-the 0.45 ns bound (Bounds, below), with 0.10 ns left for the wires that come
-after. Run B of record 014 raised every leaf to the 95th percentile of all
+A leaf whose earliest sink is up to 0.15 ns before the target gets no cell,
+so the sinks end within about 0.35 ns of the latest on the wires the balance
+sees: the target follows the 0.45 ns bound (Bounds, below), with 0.10 ns left
+for the wires that come after. The balance judged each leaf by the mean of
+its sinks until record 015's run C1, whose leaf means ended within about
+0.35 ns and its sinks within 0.460 ns at sign-off; on the sinks, run D ended
+at 0.402 ns. Run B of record 014 raised every leaf to the 95th percentile of all
 leaves instead, which took 604 delay cells (334 more than release 1.0) for
 2.1 mW of clock power and a spread of 0.375 ns, and with ``clkbuf_8`` inner
 levels the latest leaf stands 0.26 ns above that percentile, where it would
@@ -348,7 +352,7 @@ targets of the tree after release 1.0: 0.45 ns of spread keeps the port register
 sign-off's 0.5 ns of their mean with the budgets unchanged, and 0.45 ns of
 slew is the closure's own slew target, 10% inside the 0.5 ns bound. Release
 1.0 measured 0.977 ns and 0.464 ns, run B of record 014 0.375 ns and
-0.370 ns.
+0.370 ns, and run D of record 015 0.402 ns and 0.381 ns.
 
 Resets and crossings
 ~~~~~~~~~~~~~~~~~~~~

@@ -57,6 +57,12 @@ record  commit    setup   TNS       overflow  hold    clk slew  slew     antenna
 014 B   d9c8500+  +0.845  0         0         +0.083  111.7     1        pass     pass  pass  0.05%     175.3    636,877   FAIL, electrical (ECO)
 014 B'  0933c9c+  +0.845  0         0         +0.083  111.7     0        pass     pass  pass  0.05%     175.2    636,692   PASS
 014 B'  0933c9c+  +0.845  0         0         +0.083  111.7     0        pass     pass  pass  0.05%     175.3    636,866   PASS (ECO revision)
+015 C0  0596125   n/a     n/a       0         n/a     n/a       n/a      n/a      n/a   n/a   n/a       n/a      n/a       stopped in closure (path)
+015 C1  f89dea1+  +0.864  0         0         +0.082  112.9     0        pass     pass  pass  0.05%     173.5    633,727   PASS; own arrival FAIL
+015 C1  f89dea1+  +0.864  0         0         +0.082  112.9     0        pass     pass  pass  0.05%     173.6    633,882   PASS (ECO); arrival FAIL
+015 R   eb1999e   C1      C1        0         C1      C1        C1       C1       C1    C1    C1        C1       633,727   layouts = C1, not judged
+015 D   fee713c+  +0.839  0         0         +0.082  114.2     0        pass     pass  pass  0.05%     173.5    633,692   PASS, own steps pass
+015 D   fee713c+  +0.839  0         0         +0.082  114.2     0        pass     pass  pass  0.05%     173.7    633,847   PASS (ECO revision)
 ======  ========  ======  ========  ========  ======  ========  =======  =======  ====  ====  ========  =======  ========  ==========================
 
 A commit with a plus ran with the working changes that record names. Record
@@ -68,5 +74,9 @@ Record 014 rebuilt the clock tree: run A stopped on a crash of the antenna
 repair in the last closure round, and run B was resumed from its second
 closure round on the scripts of commits ``25293ac`` and ``fbc12a3`` (the
 record gives which stage ran on which commit); run B' redid its last closure
-round and everything after it on commit ``0933c9c``. Hold in
+round and everything after it on commit ``0933c9c``. Record 015's run C1
+ran closure on the script of commit ``eb1999e``, copied in before its first
+round; run R, a clean checkout of ``eb1999e``, built both revisions
+byte-identical to C1's and its sign-off step was stopped, so its figures are
+C1's; run D resumed C1's build at closure on commit ``fee713c``. Hold in
 record 006 is the worst over modes, -6.69 ns in shift at ss.

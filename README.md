@@ -73,7 +73,8 @@ Release 1.0 left sign-off's clock skew figure at 0.930 ns and the project's
 clock-path slew check 37 ps inside its bound, and its tree was frozen by the
 ECO revision. The work towards release 1.1 respins the base's clock tree with
 the RTL, the bench, the port budgets and the outline unchanged, and applies
-the ECO revision again by its own script (record 014; the plan, Clock tree).
+the ECO revision again by its own script (records 014 and 015; the plan,
+Clock tree).
 
 * `make signoff` now measures the `clk_core` arrival at every register, lane
   gate and SRAM clock pin by class and group on sign-off's own slow-corner
@@ -88,34 +89,39 @@ the ECO revision again by its own script (record 014; the plan, Clock tree).
 * The tree now runs its trunk and legs on paths clear of the macros, locks
   its drivers where it planned them, gives each macro row's clock pins a tree
   per face, and is balanced again on the global router's wires and on the
-  routed extraction.
+  routed extraction (record 014, run B').
+* Run B' drew 26.59 mW of clock power against release 1.0's 25.73 mW. The
+  leaf clusters now take `clkbuf_8`, made `clkbuf_16` only where the slow
+  corner's clock-pin slew passes 0.17 ns, and the balance aims 0.20 ns before
+  the latest sink, judged by each leaf's earliest and latest sink rather than
+  its mean (record 015).
 
-Development run B of record 014 (resumed at closure, not a release):
+| figure | release 1.0 (013) | run B' (014) | candidate, runs C1 = R (015) | run D (015) |
+|---|---|---|---|---|
+| `clk_core` buffers, delay cells | 1,068, 270 | 1,081, 604 | 1,066, 611 | 1,066, 616 |
+| latency at ss / tt / ff | 5.693 / 3.198 / 2.120 ns | 5.324 / 2.989 / 1.990 ns | 5.319 / 2.981 / 1.980 ns | 5.330 / 2.987 / 1.984 ns |
+| arrival spread at ss, register and SRAM clock pins (target 0.45 ns) | 0.977 ns | 0.375 ns | **0.460 ns** | 0.402 ns |
+| sign-off's clock skew figure | 0.930 ns | 0.357 ns | 0.438 ns | 0.383 ns |
+| port registers from the mean | 0.332 ns | 0.169 ns | 0.190 ns | 0.185 ns |
+| hold buffers | 114 | 96 | 102 | 103 |
+| clock power, total power | 25.73, 174.27 mW | **26.59**, 175.18 mW | 25.03, 173.52 mW | 25.05, 173.53 mW |
+| setup at ss, hold at ff | +0.652, +0.081 ns | +0.845, +0.083 ns | +0.864, +0.082 ns | +0.839, +0.082 ns |
+| worst clock-path slew at ss (target 0.45 ns) | 0.463 ns | 0.370 ns | 0.380 ns | 0.381 ns |
+| sign-off, own steps | PASS, all pass | PASS, all pass | PASS, arrival step fails | PASS, all pass |
+| how it was built | clean checkout `e127cfd` | resumed at closure | clean checkout `eb1999e` (R), layouts byte-identical to C1 | C1 resumed at closure on `fee713c` |
 
-| figure | release 1.0 (013) | run B (014) |
-|---|---|---|
-| arrival spread at ss, register and SRAM clock pins | 0.977 ns | 0.375 ns (ECO 0.376) |
-| sign-off's clock skew figure | 0.930 ns | 0.357 ns |
-| worst `clk_core` tree slew at ss (sign-off's extraction) | 0.464 ns | 0.370 ns |
-| latency at ss / tt / ff | 5.693 / 3.198 / 2.120 ns | 5.324 / 2.989 / 1.990 ns |
-| port registers from the mean | 0.332 ns | 0.169 ns |
-| setup at ss, hold at ff | +0.652, +0.081 ns | +0.845, +0.083 ns |
-| `clk_core` buffers, delay cells | 1,068, 270 | 1,081, 604 |
-| hold buffers | 114 | 96 |
-| clock power, total power | 25.73, 174.27 mW | 26.59, 175.18 mW |
-| sign-off | PASS, both revisions | FAIL on one slew pin in each revision; PASS on both after the fix below (run B') |
-
-Run B fails sign-off on one pin in each revision, `close_split_buffer_1/A`
-at 0.636 ns (0.622 ns in the ECO revision): closure split a net that crosses
-P2 behind a buffer halfway along the straight line, which lies inside the
-macro, and legalization put the buffer beside the load. With the split
-buffer placed halfway along a path clear of the macros (commit `d1a38da`),
-run B' redid the last closure round, the ECO revision and sign-off on
-commit `0933c9c`: SIGNOFF PASS for `dedisp` (29 checks) and `dedisp_eco`
-(30 checks), with the figures above. Its clock power is 0.86 mW over release
-1.0's on 334 more delay cells. No `make signoff` from a clean checkout has
-run on this tree, so release 1.1 is not made; release 1.0 stays the signed-off release, commit `e127cfd`, from
-whose clean checkout one `make signoff` built it (record 013).
+The candidate of release 1.1, commit `eb1999e`, was built once from a clean
+checkout (run R) and came out byte-identical to development run C1, which
+signed off both revisions but failed the arrival step at 0.460 ns: the
+balance had judged each leaf by the mean of its sinks. Commit `fee713c`
+balances on the sinks, and run D, C1's build resumed at closure on it,
+signs off both revisions with every own step passing and meets every target
+of the tree: spread 0.402 ns, tree slew 0.381 ns, clock power 25.05 mW,
+hold buffers 103, latency 5.330 ns, hold at ff +82 ps. Run D is not one
+`make signoff` from a clean checkout, and `signoff run --release` was run on
+none of these layouts, so release 1.1 is not made; release 1.0 stays the
+signed-off release, commit `e127cfd`, from whose clean checkout one `make
+signoff` built it (record 013).
 
 ## RTL freeze
 
@@ -159,24 +165,25 @@ Closed since release 1.0, on the main branch after it: the arrival step of
 `make signoff` with its deliberate fault (seen failing on release 1.0's
 layouts and on the fault), the measured cause of release 1.0's skew (record
 014), the rebuilt tree with its balance on global-route wires and on the
-routed extraction (run B: spread 0.375 ns, tree slew 0.370 ns, both inside
-0.45 ns), closure's and the ECO stage's antenna repair in sessions of their
-own after the repair crashed on a second diode, one statement of the
-slow-rate latency in the interface specification that the plan and the
-integration notes follow, and the runs table's TNS and overflow columns with
-rows for records 002 and 005.
+routed extraction, closure's and the ECO stage's antenna repair in sessions
+of their own after the repair crashed on a second diode, closure's split
+buffer on a path clear of the macros from ends clear of them, the tree's
+`clkbuf_8` leaves and a balance on each leaf's earliest and latest sink
+(record 015, run D: spread 0.402 ns, tree slew 0.381 ns, clock power
+25.05 mW, every target of the tree met, both revisions signed off, every own
+step passing), one statement of the slow-rate latency in the interface
+specification that the plan and the integration notes follow, and the runs
+table's TNS and overflow columns with rows for records 002 and 005.
 
 Open:
 
-* Release 1.1 is not made. Run B' (resumed at the last closure round) signs
-  off both revisions; one `make signoff` from a clean checkout of the release
-  commit, with every own step, and `signoff run --release` on both revisions
-  remain. Every own step passed on run B' (10 on the base, 11 on the ECO
-  revision).
-* Run B's clock power is 26.59 mW against 25.73 mW in release 1.0, on 604
-  delay cells against 270: the balance raises every early branch to the
-  95th-percentile target, where the 0.45 ns bound needs fewer raised. Not yet
-  tried.
+* Release 1.1 is not made. Its first candidate, commit `eb1999e`, built from
+  a clean checkout (run R, byte-identical to run C1), fails the arrival step
+  at 0.460 ns. Run D on commit `fee713c` passes everything but was resumed
+  at closure from C1's routed database; one `make signoff` from a clean
+  checkout of `fee713c` or later, with every own step, and `signoff run
+  --release` on both revisions remain. Run D's spread leaves 48 ps of the
+  0.45 ns bound.
 * The global-route stage's own antenna repair (flow/route.tcl) still runs
   several iterations in one session; it has not crashed, but closure's and
   the ECO stage's crashed that way.
@@ -192,7 +199,7 @@ Open:
 * In release 1.0, sign-off's clock skew figure is 0.930 ns at ss and the
   project's clock-path slew check leaves 37 ps at ss on
   `clkbuf_leaf_fix_231/A`; the ECO revision cannot change the frozen tree.
-  Run B' brings them to 0.357 ns and 0.370 ns and signs off, but is not a
+  Run D brings them to 0.383 ns and 0.381 ns and signs off, but is not a
   release.
 
 ## Using it
@@ -215,6 +222,7 @@ is sign-off.
 | `make eco_trial` | the base timed at the revision's budgets with the pins moved and nothing repaired |
 | `make eco_handoff`, `make eco_changes` | the revision's hand-off views, and `eco/changed_instances.csv` (generated, with its generator `eco/changed_instances.py`) |
 | `make signoff` | everything above for both revisions, then `signoff run` in full on `signoff/dedisp.toml` and `signoff/dedisp_eco.toml` side by side, and on both layouts the project's own checks, each with a deliberate fault: the `clk_core` arrival spread and tree slew on sign-off's extraction at ss, scan shift and four-state simulations of the final netlist, clock-path slew at every corner and mode, and the routed floorplan check (pin sides by revision); from a clean build folder it took from 2 h 24 min (record 013, this machine) to 4 h 10 min (release 1.0's README commit on another machine of the same kind, detailed routing 4,431 s against 2,056 s, same verdicts and figures), and it is not part of the test command |
+| `TREE_DB=build/dedisp/cts/dedisp.odb openroad -no_init -no_splash -exit flow/tree_power.tcl` | the tree cells' power and the worst clock-pin slew at tt on placement estimates, for comparing trees of one placement (an estimate, not a check, and not sign-off's power) |
 | `make proofs` | equivalence proofs of the four surviving mutants (SymbiYosys); `make proofs_fault` runs them on deliberate faults and must fail |
 
 `build/` may be a link to a folder elsewhere. A stage runs again only when the
