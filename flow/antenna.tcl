@@ -49,7 +49,13 @@ dict for {pin_name net_name} $pins {
     if {$inst eq "NULL" || $net eq "NULL"} {
         error "antenna: $pin_name or $net_name is not in the database"
     }
-    set diode [odb::dbInst_create [block] $diode_master "ANTENNA_session_${session}_[llength $added]"]
+    # The name carries the round's folder: each round's sessions count from 0, and a second round's
+    # first diode took the first round's name, for which dbInst_create returns NULL (record 016).
+    set diode_name "ANTENNA_[file tail $out]_session_${session}_[llength $added]"
+    set diode [odb::dbInst_create [block] $diode_master $diode_name]
+    if {$diode eq "NULL"} {
+        error "antenna: no diode $diode_name could be made; the name may be taken"
+    }
     $diode setLocation {*}[$inst getLocation]
     $diode setPlacementStatus PLACED
     [$diode findITerm DIODE] connect $net

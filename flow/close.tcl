@@ -280,9 +280,21 @@ route_changed $out/drc.rpt
 # for one iteration: a second diode placement on a net that the first diode had not mended crashed
 # it (signal 11 in RepairAntennas::setDiodeLoc), in its second iteration as in a second call. A
 # net still over the rules is left to flow/antenna.tcl, in a session of its own.
+# It also stopped a first call with one iteration (signal 11 in setDiodeLoc, in the second base
+# round of record 016, where one of the three nets over the rules already carried a diode from an
+# earlier repair). A marker file stands while it runs: if the session stops there,
+# flow/close.sh runs the round again with CLOSE_ANTENNA_REPAIR=0, which leaves every net over the
+# rules to flow/antenna.tcl.
+set antenna_repair [expr {![info exists ::env(CLOSE_ANTENNA_REPAIR)] || $::env(CLOSE_ANTENNA_REPAIR)}]
 if {[check_antennas -report_file $out/antenna_1.rpt]} {
-    repair_antennas -iterations 1 -ratio_margin 30
-    route_changed $out/drc_1.rpt
+    if {$antenna_repair} {
+        close [open $out/antenna_repair_started w]
+        repair_antennas -iterations 1 -ratio_margin 30
+        file delete $out/antenna_repair_started
+        route_changed $out/drc_1.rpt
+    } else {
+        puts "antenna repair of this round left to flow/antenna.tcl (CLOSE_ANTENNA_REPAIR=0)"
+    }
 }
 set file [open $out/antenna_left.txt w]
 puts $file [check_antennas -report_file $out/antenna.rpt]
