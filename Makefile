@@ -149,7 +149,7 @@ export PYTHONDONTWRITEBYTECODE := 1
 # round splits is judged again only in the round after it. Extraction runs in a session of its
 # own, since it drops the router's patches.
 # $(call close_round,ROUND,DATABASE BEFORE IT,SETTINGS); CLOSE_CLOCK_BALANCE=1 balances the tree again on
-# the round's extraction.
+# the round's extraction, in the first three rounds (flow/close.tcl gives the reason for the third).
 define close_round
 $(BUILD)/$(1)_rc/inputs.sha256: $(BUILD)/$(2)/dedisp.odb FORCE
 	$$(call hash,$(FLOW_COMMON) flow/extract.tcl $(BUILD)/$(2)/dedisp.odb)
@@ -165,7 +165,7 @@ $(BUILD)/$(1)/dedisp.odb: $(BUILD)/$(1)/inputs.sha256
 endef
 $(eval $(call close_round,close_1,route,CLOSE_CLOCK_BALANCE=1))
 $(eval $(call close_round,close_2,close_1,CLOSE_CLOCK_BALANCE=1))
-$(eval $(call close_round,close_3,close_2))
+$(eval $(call close_round,close_3,close_2,CLOSE_CLOCK_BALANCE=1))
 $(eval $(call close_round,close,close_3))
 
 $(BUILD)/final/inputs.sha256: $(BUILD)/views/done $(BUILD)/close/dedisp.odb FORCE

@@ -308,7 +308,9 @@ pushed the rest of a branch past the target.
 A leaf whose earliest sink is up to 0.15 ns before the target gets no cell,
 so the sinks end within about 0.35 ns of the latest on the wires the balance
 sees: the target follows the 0.45 ns bound (Bounds, below), with 0.10 ns left
-for the wires that come after. The balance judged each leaf by the mean of
+for the wires that come after. A cell may pass the lag by up to 0.08 ns, so
+that the smallest, 0.23 ns, serves every lag over 0.15 ns; until record 016
+it could pass it by 0.05 ns only, and lags from 0.15 to 0.18 ns got no cell. The balance judged each leaf by the mean of
 its sinks until record 015's run C1, whose leaf means ended within about
 0.35 ns and its sinks within 0.460 ns at sign-off; on the sinks, run D ended
 at 0.402 ns. Run B of record 014 raised every leaf to the 95th percentile of all
@@ -326,7 +328,7 @@ leave the spread near 0.48 ns.
   parasitics unusable for the repair that follows), and the rounds stop when
   one inserts no cell, after three at most. The global-route stage then routes
   from the balanced database.
-* The first two rounds of closure balance once more on the routed
+* The first three rounds of closure balance once more on the routed
   extraction. The global router's wires read the middle and south groups 0.1
   to 0.2 ns later and the north-east group 0.03 to 0.06 ns earlier than the
   routed tree: in run A of record 014 the spread went from 0.359 ns at
@@ -334,6 +336,16 @@ leave the spread near 0.48 ns.
   database the rule asks for 65 ``clkbuf_2`` cells. The delay cells are legalized
   and routed like every other change of the round, and the rounds after them
   judge the tree on their own extraction.
+* A delay cell in front of a leaf buffer takes a ``clkbuf_16`` input off the
+  net above, and the leaves left on that net arrive earlier. In record 016
+  the second round put a ``clkbuf_2`` in front of 8 of the 16 leaf buffers
+  of one gated lane; the net's slew fell from 0.30 to 0.24 ns, its other
+  leaves came 0.08 ns earlier, and they were the earliest sinks of the tree
+  at 0.459 ns of spread. The balance does not model that load, so the third
+  round balances again on an extraction that has the second round's cells.
+  On the same routed database (record 016, run S1′) the two changes took
+  the spread on the project's own extraction from 0.459 to 0.352 ns, for
+  45 more delay cells and 14 more hold buffers.
 
 The ``clk_cfg`` tree has 71 sinks under one level of buffers. Closure resizes
 a clock driver whose net passes its 0.45 ns slew target, and never splits a
@@ -704,6 +716,14 @@ next. A round works as follows.
   ``diode_2`` beside each pin that the antenna check reports, legalized with
   every other cell held, and its net routed again. The repair's own check had
   passed a net that the antenna check still failed at another of its pins.
+  The sessions name their diodes by the round's folder, so that no round
+  takes a name that an earlier round gave.
+* The one call also stopped once, in the second base round of record 016,
+  on three nets of which one already carried a diode. The round then runs
+  again from its input database without ``repair_antennas``
+  (``CLOSE_ANTENNA_REPAIR=0``), and every net over the rules goes to the
+  sessions of ``flow/antenna.tcl``; a failure of any other kind, or a stop
+  in the round run again, ends the stage.
 
 Closure aims inside sign-off's bars so that the ECO, which works on this
 database with the clock tree frozen, starts with room. The ECO reroutes the

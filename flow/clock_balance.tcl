@@ -132,13 +132,17 @@ proc leaf_lag {net target} {
     return $below
 }
 
-proc add_delay {net need} {
+# Cells go in while the lag left is over 0.15 ns. A cell may pass the lag by up to 0.08 ns, so
+# that the smallest (0.23 ns) serves every lag over 0.15 ns: with 0.05 ns, lags of 0.15 to
+# 0.18 ns got no cell, and a leaf 0.178 ns behind the target in record 016's second closure round
+# stayed there. No cell takes the branch's latest sink past the latest sink of the tree (room).
+proc add_delay {net lag room} {
     global delay_cells inserted delay_count delay_prefix
     set driver [[$net getFirstOutput] getInst]
     set input [clock_input $driver]
     set added 0.0
     foreach {delay master} $delay_cells {
-        while {$need - $added > 0.15 && $delay <= $need - $added + 0.05} {
+        while {$lag - $added > 0.15 && $delay <= $lag - $added + 0.08 && $added + $delay <= $room} {
             set upstream [$input getNet]
             set branch [odb::dbNet_create [block] "$delay_prefix[incr delay_count]"]
             incr inserted
@@ -155,9 +159,10 @@ proc add_delay {net need} {
 
 proc balance {net credit} {
     global lag room children
-    set need [expr {min([dict get $lag $net], [dict get $room $net]) - $credit}]
-    if {$need > 0.15 && [$net getFirstOutput] ne "NULL"} {
-        set credit [expr {$credit + [add_delay $net $need]}]
+    set lag_left [expr {[dict get $lag $net] - $credit}]
+    set room_left [expr {[dict get $room $net] - $credit}]
+    if {$lag_left > 0.15 && [$net getFirstOutput] ne "NULL"} {
+        set credit [expr {$credit + [add_delay $net $lag_left $room_left]}]
     }
     foreach child [dict get $children $net] {
         balance $child $credit

@@ -40,12 +40,16 @@ foreach inst [[block] getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# In the base's first two rounds (CLOSE_CLOCK_BALANCE set) the clk_core tree is balanced once more
-# on the routed extraction, by the rule of the clock-tree stage. The global router's wires, on
+# In the base's first three rounds (CLOSE_CLOCK_BALANCE set) the clk_core tree is balanced once
+# more on the routed extraction, by the rule of the clock-tree stage. The global router's wires, on
 # which the tree was last balanced, read the middle and south groups 0.1 to 0.2 ns later and the
 # north-east group 0.03 to 0.06 ns earlier than the routed tree (release 1.1's first routed run),
 # which left 0.58 ns of spread. The delay cells are new cells, legalized and routed below like
-# every other change of the round.
+# every other change of the round. A delay cell in front of a leaf buffer takes a clkbuf_16's load
+# off the net above it, and the leaves left on that net arrive earlier: eight clkbuf_2 on one
+# gated lane's 16-leaf net in the second round of record 016 took its slew from 0.30 to 0.24 ns
+# and put its other leaves 0.08 ns earlier, the earliest sinks of the tree. The third round
+# balances what the second round's cells so moved.
 if {[info exists ::env(CLOSE_CLOCK_BALANCE)] && ![info exists ::env(CLOSE_CLOCK_FROZEN)]} {
     source flow/clock_balance.tcl
     set buffer_prefix "[file tail $out]_clock_delay_"
