@@ -132,17 +132,27 @@ proc leaf_lag {net target} {
     return $below
 }
 
-# Cells go in while the lag left is over 0.15 ns. A cell may pass the lag by up to 0.08 ns, so
-# that the smallest (0.23 ns) serves every lag over 0.15 ns: with 0.05 ns, lags of 0.15 to
-# 0.18 ns got no cell, and a leaf 0.178 ns behind the target in record 016's second closure round
-# stayed there. No cell takes the branch's latest sink past the latest sink of the tree (room).
+# Cells go in while the lag left is over 0.15 ns. On the routed extraction (balance_fine set by
+# flow/close.tcl) a cell may pass the lag by up to 0.08 ns, so that the smallest (0.23 ns) serves
+# every lag over 0.15 ns: with 0.05 ns, lags of 0.15 to 0.18 ns got no cell, and a leaf 0.178 ns
+# behind the target in record 016's second closure round stayed there. No cell then takes the
+# branch's latest sink past the latest sink of the tree (room). The tree and global-route stages,
+# on estimated wires, keep the rule of release 1.1's earlier runs (a cell passes the lesser of lag
+# and room by at most 0.05 ns): the finer rule was measured on the routed tree only (record 016,
+# run S1'), and the estimates miss a leaf by more than the 0.03 ns that it adds.
+set balance_fine 0
 proc add_delay {net lag room} {
-    global delay_cells inserted delay_count delay_prefix
+    global delay_cells inserted delay_count delay_prefix balance_fine
+    if {!$balance_fine} {
+        set lag [expr {min($lag, $room)}]
+    }
     set driver [[$net getFirstOutput] getInst]
     set input [clock_input $driver]
     set added 0.0
     foreach {delay master} $delay_cells {
-        while {$lag - $added > 0.15 && $delay <= $lag - $added + 0.08 && $added + $delay <= $room} {
+        while {$lag - $added > 0.15 && ($balance_fine ?
+                ($delay <= $lag - $added + 0.08 && $added + $delay <= $room) :
+                $delay <= $lag - $added + 0.05)} {
             set upstream [$input getNet]
             set branch [odb::dbNet_create [block] "$delay_prefix[incr delay_count]"]
             incr inserted

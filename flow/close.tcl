@@ -52,6 +52,7 @@ global_route -start_incremental
 # balances what the second round's cells so moved.
 if {[info exists ::env(CLOSE_CLOCK_BALANCE)] && ![info exists ::env(CLOSE_CLOCK_FROZEN)]} {
     source flow/clock_balance.tcl
+    set balance_fine 1
     set buffer_prefix "[file tail $out]_clock_delay_"
     set delay_prefix "[file tail $out]_clknet_delay_"
     file delete $out/balance.rpt
