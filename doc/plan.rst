@@ -308,9 +308,10 @@ pushed the rest of a branch past the target.
 A leaf whose earliest sink is up to 0.15 ns before the target gets no cell,
 so the sinks end within about 0.35 ns of the latest on the wires the balance
 sees: the target follows the 0.45 ns bound (Bounds, below), with 0.10 ns left
-for the wires that come after. A cell may pass the lag by up to 0.08 ns, so
-that the smallest, 0.23 ns, serves every lag over 0.15 ns; until record 016
-it could pass it by 0.05 ns only, and lags from 0.15 to 0.18 ns got no cell. The balance judged each leaf by the mean of
+for the wires that come after. A cell passes the lesser of the lag and the
+room to the tree's latest sink by at most 0.05 ns, so lags from 0.15 to
+0.18 ns get no cell at the tree and global-route stages; closure uses a
+finer rule (below). The balance judged each leaf by the mean of
 its sinks until record 015's run C1, whose leaf means ended within about
 0.35 ns and its sinks within 0.460 ns at sign-off; on the sinks, run D ended
 at 0.402 ns. Run B of record 014 raised every leaf to the 95th percentile of all
@@ -343,9 +344,16 @@ leave the spread near 0.48 ns.
   leaves came 0.08 ns earlier, and they were the earliest sinks of the tree
   at 0.459 ns of spread. The balance does not model that load, so the third
   round balances again on an extraction that has the second round's cells.
-  On the same routed database (record 016, run S1′) the two changes took
-  the spread on the project's own extraction from 0.459 to 0.352 ns, for
-  45 more delay cells and 14 more hold buffers.
+* In closure a cell may pass the lag by up to 0.08 ns, so that the smallest,
+  0.23 ns, serves every lag over 0.15 ns, and no cell takes a branch's latest
+  sink past the tree's latest sink. With 0.05 ns a leaf 0.178 ns behind the
+  target in the same round of record 016 got no cell. On the same routed
+  database (record 016, run S1′) the finer rule and the third balancing
+  round took the spread on the project's own extraction from 0.459 to
+  0.352 ns, for 45 more delay cells and 14 more hold buffers. The tree and
+  global-route stages keep the coarser rule: on estimated wires a leaf is
+  missed by more than the 0.03 ns that the finer rule adds, and the finer
+  rule was measured on the routed tree only.
 
 The ``clk_cfg`` tree has 71 sinks under one level of buffers. Closure resizes
 a clock driver whose net passes its 0.45 ns slew target, and never splits a

@@ -63,6 +63,12 @@ record  commit    setup   TNS       overflow  hold    clk slew  slew     antenna
 015 R   eb1999e   C1      C1        0         C1      C1        C1       C1       C1    C1    C1        C1       633,727   layouts = C1, not judged
 015 D   fee713c+  +0.839  0         0         +0.082  114.2     0        pass     pass  pass  0.05%     173.5    633,692   PASS, own steps pass
 015 D   fee713c+  +0.839  0         0         +0.082  114.2     0        pass     pass  pass  0.05%     173.7    633,847   PASS (ECO revision)
+016 S0  dcdd6a1   n/a     n/a       0         n/a     n/a       n/a      n/a      n/a   n/a   n/a       n/a      n/a       stopped in closure (crash)
+016 S1  874fb09   +0.756  0         0         +0.081  113.9     0        pass     pass  pass  0.05%     173.5    634,032   PASS; own arrival FAIL
+016 S1  874fb09   +0.756  0         0         +0.081  113.9     0        pass     pass  pass  0.05%     173.6    634,191   PASS (ECO); arrival FAIL
+016 S2  6f46247   n/a     n/a       0         n/a     n/a       n/a      n/a      n/a   n/a   n/a       n/a      n/a       stopped in closure (by hand)
+016 S3  60197a1   +0.790  0         0         +0.083  113.9     0        pass     pass  pass  0.05%     173.7    634,321   PASS, release 1.1
+016 S3  60197a1   +0.790  0         0         +0.083  113.9     0        pass     pass  pass  0.05%     173.8    634,476   PASS, release 1.1 (ECO)
 ======  ========  ======  ========  ========  ======  ========  =======  =======  ====  ====  ========  =======  ========  ==========================
 
 A commit with a plus ran with the working changes that record names. Record
@@ -78,5 +84,11 @@ round and everything after it on commit ``0933c9c``. Record 015's run C1
 ran closure on the script of commit ``eb1999e``, copied in before its first
 round; run R, a clean checkout of ``eb1999e``, built both revisions
 byte-identical to C1's and its sign-off step was stopped, so its figures are
-C1's; run D resumed C1's build at closure on commit ``fee713c``. Hold in
+C1's; run D resumed C1's build at closure on commit ``fee713c``. Record
+016's runs S0 to S3 are clean checkouts: S0 stopped on a crash of the
+antenna repair in the second closure round, S1 signed off both revisions
+and failed the arrival step, S2 was stopped by hand in its second closure
+round, and S3 is release 1.1, signed off by ``--release`` runs on both
+layouts (the record gives why its sign-off step ran twice); S2 ran at 7
+threads. Hold in
 record 006 is the worst over modes, -6.69 ns in shift at ss.
