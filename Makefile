@@ -25,7 +25,7 @@ export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(op
 
 OPENROAD := openroad -no_init -no_splash -exit
 
-.PHONY: all views synth scan floorplan pdn place stitch cts balance groute route close gds handoff gate clock_slew signoff check clean FORCE
+.PHONY: all views synth scan floorplan pdn place spares stitch cts balance groute route close gds handoff gate clock_slew signoff check clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -109,8 +109,18 @@ $(BUILD)/stitch/inputs.sha256: $(BUILD)/cts/dedisp.odb FORCE
 $(BUILD)/stitch/dedisp.odb: $(BUILD)/stitch/inputs.sha256
 	$(call run,stitch,$(OPENROAD) flow/stitch.tcl)
 
-$(BUILD)/cts/inputs.sha256: $(BUILD)/place/dedisp.odb FORCE
-	$(call hash,$(FLOW_COMMON) flow/cts.tcl flow/paths.tcl flow/clock_balance.tcl flow/arrival.tcl constraints/dedisp.sdc $(BUILD)/place/dedisp.odb)
+# Spare sets go in after placement, each beside a control unit or in proportion to the cells
+# around it, ahead of the tree so that their flops get clock leaves and scan chains.
+spares: $(BUILD)/spares/dedisp.odb
+
+$(BUILD)/spares/inputs.sha256: $(BUILD)/place/dedisp.odb FORCE
+	$(call hash,$(FLOW_COMMON) flow/spares.tcl $(BUILD)/place/dedisp.odb)
+
+$(BUILD)/spares/dedisp.odb: $(BUILD)/spares/inputs.sha256
+	$(call run,spares,$(OPENROAD) flow/spares.tcl)
+
+$(BUILD)/cts/inputs.sha256: $(BUILD)/spares/dedisp.odb FORCE
+	$(call hash,$(FLOW_COMMON) flow/cts.tcl flow/paths.tcl flow/clock_balance.tcl flow/arrival.tcl constraints/dedisp.sdc $(BUILD)/spares/dedisp.odb)
 
 $(BUILD)/cts/dedisp.odb: $(BUILD)/cts/inputs.sha256
 	$(call run,cts,$(OPENROAD) flow/cts.tcl)
@@ -175,8 +185,9 @@ $(BUILD)/final/dedisp.gds: $(BUILD)/final/inputs.sha256
 	$(call run,final,$${PYTHON_EXE:?must name a Python with the klayout module} flow/gds.py --views $(BUILD)/views $(BUILD)/close/dedisp.def $@)
 
 # The sign-off command in full and the project's own checks on the final layouts of both
-# revisions, side by side. It takes hours and runs outside the test command.
-signoff: $(BUILD)/final/dedisp.gds $(BUILD)/handoff/done eco_signoff_inputs
+# revisions and of their metal-only changes, two side by side at a time. It takes hours and runs
+# outside the test command.
+signoff: $(BUILD)/final/dedisp.gds $(BUILD)/handoff/done eco_signoff_inputs meco_signoff_inputs
 	flow/signoff.sh all
 
 # clock-path slew of the final layout at every corner and mode
@@ -218,3 +229,6 @@ proofs_fault:
 
 # the ECO revision, with its own build folder
 include eco/eco.mk
+
+# revision 2 as a metal-only change of both layouts
+include eco/meco.mk

@@ -664,6 +664,67 @@ the revision's budgets when ``REVISION`` is ``eco``, and give the base's
 figures otherwise. The placed database rebuilt with them equals record 010's
 byte for byte.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 the base carries spare cells, so that a later functional
+change can be made in the metal layers alone. They are placed after global
+placement by ``flow/spares.tcl`` (make stage ``spares``), ahead of the clock
+tree, in sets of 20 cells.
+
+The count is about 1% of the placed instances. Release 1.1's base placed
+67,112 cells, and 32 sets of 20 give 640, 0.95% of that. The mix follows the
+logic of the release 1.1 netlist, which has 11,654 ``nand2``, 7,172 ``nor2``,
+5,033 ``a21oi``, 4,297 inverters, 2,477 ``o21ai``, 1,258 ``xor2`` and
+``xnor2``, and 56 ``mux2``. Its flops are 6,443 scan flops without a reset
+(``sedfxtp``, ``sdfxtp``) and 660 with an asynchronous reset (``sdfrtp``),
+but the registers of the five control units, where a change of function is
+most likely, are almost all ``sdfrtp`` (all 14 of ``dd_regs``, 135 of 137 of
+``dd_cfg_port``). Each set therefore holds:
+
+======================  =====  ==========================================================
+cell                    count  use
+======================  =====  ==========================================================
+``nand2_2``             3      simple gates, in the ratio of the netlist
+``nor2_2``              2
+``a21oi_1``             1      an and-or gate
+``o21ai_1``             1      an or-and gate
+``xor2_1``              1      counters and compares
+``xnor2_1``             1
+``mux2_1``              1      a changed selection
+``inv_2``               2
+``buf_4``               1      a repeater on a long new net
+``dlygate4sd3_1``       1      hold repair, since a metal-only change can add no cell
+``diode_2``             2      antenna repair, for the same reason
+``sdfrtp_1``            2      scan flops with an asynchronous reset
+``sdfxtp_1``            1      a scan flop without a reset
+``conb_1``              1      the tie of the set's inputs
+======================  =====  ==========================================================
+
+Every gate input, the flops' ``D`` and the delay cell's input are tied low,
+and the flops' ``RESET_B`` high, by the set's own tie. The outputs are left
+open. Gates, ties and tie nets are dont_touch, so that no repair uses, sizes
+or removes them. The flops are left free, since the tree builder stops on a
+dont_touch sink. They hang on ``clk_core`` before the tree is built, so each
+lands on an ungated leaf of its strip group, and those of one set beside
+``dd_cfg_port`` on ``clk_cfg``. Their scan enables join the ``scan_en`` tree at
+the nearest scan flop, and the chains are stitched through them like any
+other flop. A spare flop that is used later keeps its leaf and its place in
+its chain, so that neither the tree nor the chains change.
+
+A change of function is made near the unit that it touches, so each control
+unit gets a minimum number of sets within 150 um of its anchor, the median of
+its registers with a reset. Revision 2 (below) needs about nine flops and 16
+gates at the input writer, so the writer gets six sets (12 flops with a
+reset), ``dd_regs`` three, and ``dd_cfg_port``, ``dd_sequencer`` and
+``dd_output`` two each. The sets of a unit start on a ring of 40 um round the
+anchor. The other 17 sets are shared out over tiles of 250 um in proportion to
+the standard-cell area in each (largest remainder), and start at the tile's
+centre of cell area. With the other cells locked, the legalizer spreads each
+set over the free sites round its start, so the placement of the design is
+unchanged. The stage fails if a unit's set ends over 150 um from its anchor,
+and reports each set's reach in ``spares.rpt``.
+
 Power grid
 ~~~~~~~~~~
 

@@ -374,6 +374,68 @@ if {[info exists ::env(FLOW_LAYERS)]} {
     result [expr {$flow_layers eq "met1-met4"}] flow_layers "the flow routes signals on $flow_layers"
 }
 
+# Spare sets: about 1% of the instances, and each control unit's minimum within reach of its
+# anchor, the median of its registers with a reset. CHECK_SPARES=1 asks for them on a placed
+# database; a routed one must have them.
+set unit_minimum {writer u_writer 6 regs u_regs 3 cfg u_cfg 2 sequencer u_seq 2 output u_output 2}
+set spare_reach 150.0
+set spare_share_range {0.8 1.2}
+if {$stage eq "routed" || ([info exists ::env(CHECK_SPARES)] && $::env(CHECK_SPARES) eq "1")} {
+    set spare_cells 0
+    set instances 0
+    set unclocked {}
+    foreach inst [$block getInsts] {
+        if {[is_tap $inst] || [is_fill $inst] || [is_macro $inst]} continue
+        incr instances
+        if {![string match spare_* [$inst getName]]} continue
+        incr spare_cells
+        set clock [$inst findITerm CLK]
+        if {$clock ne "NULL" && [$clock getNet] eq "NULL"} {
+            lappend unclocked [$inst getName]
+        }
+    }
+    set share [expr {$instances ? 100.0 * $spare_cells / $instances : 0.0}]
+    lassign $spare_share_range low high
+    result [expr {$share >= $low && $share <= $high}] spare_share \
+        [format "%d spare cells, %.2f%% of %d instances, within %.1f%% to %.1f%%" $spare_cells $share $instances $low $high]
+    result [expr {[llength $unclocked] == 0}] spare_clocks \
+        "[llength $unclocked] spare flops without a clock[expr {[llength $unclocked] ? ", first [lindex $unclocked 0]" : ""}]"
+    foreach {name prefix minimum} $unit_minimum {
+        set xs {}
+        set ys {}
+        foreach inst [$block getInsts] {
+            if {![string match $prefix/* [$inst getName]] || [$inst findITerm RESET_B] eq "NULL"} continue
+            lassign [$inst getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set anchor_x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+        set anchor_y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+        set far [dict create]
+        foreach inst [$block getInsts] {
+            if {![regexp "^spare_${name}_(\\d+)_" [$inst getName]] } continue
+            regexp "^spare_${name}_(\\d+)_" [$inst getName] -> index
+            set box [$inst getBBox]
+            set reach [expr {max(abs([$box xMin] - $anchor_x), abs([$box xMax] - $anchor_x)) \
+                + max(abs([$box yMin] - $anchor_y), abs([$box yMax] - $anchor_y))}]
+            if {![dict exists $far $index] || $reach > [dict get $far $index]} {
+                dict set far $index $reach
+            }
+        }
+        set within 0
+        set worst 0
+        dict for {index reach} $far {
+            if {[microns $reach] <= $spare_reach} {
+                incr within
+            }
+            set worst [expr {max($worst, $reach)}]
+        }
+        result [expr {$within >= $minimum}] spares_$name \
+            [format "%d of %d sets within %.0f um of %s, %d wanted, farthest cell %.1f um" $within [dict size $far] \
+                $spare_reach $prefix $minimum [microns $worst]]
+    }
+}
+
 # scan: every register is a scan register
 set plain {}
 set registers 0

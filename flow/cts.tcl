@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db build/dedisp/place/dedisp.odb
+read_db build/dedisp/spares/dedisp.odb
 set out build/dedisp/cts
 
 file mkdir $out
