@@ -207,6 +207,40 @@ Each SLOPE_DATA access, read or write, advances SLOPE_INDEX by one, from 255
 to 0. The slope table is an SRAM, so its contents are undefined after power-up
 and kept through both resets.
 
+Revision 2
+~~~~~~~~~~
+
+Revision 2 of the RTL is taken as a metal-only change of both layouts. It
+changes the ID and adds two W1C bits to STATUS, and nothing else: ports, the
+other registers, the streams and the budgets are those of revision 1.
+
+=========  ======  =======  ========================================================================
+register   bits    access   revision 2
+=========  ======  =======  ========================================================================
+ID         15:8    RO       revision 0x02
+STATUS     7       W1C      STALLED: set when ``m_axis_tvalid`` was 1 and ``m_axis_tready`` 0 in a
+                            ``clk_core`` cycle
+STATUS     8       W1C      SLOW: set when the last beat of an accepted spectrum is transferred more
+                            than 100 ``clk_core`` cycles after that of the accepted spectrum before
+                            it in the same run
+=========  ======  =======  ========================================================================
+
+The gap of SLOW counts from the transfer of one accepted spectrum's last beat
+to that of the next, so last beats 100 cycles apart leave it clear and 101
+cycles apart set it. Discarded spectra (see `Misplaced s_axis_tlast`_) are not
+accepted and do not count, and the first accepted spectrum of a run has no gap.
+Each bit reads 1 from at most four ``clk_core`` cycles after its event until it
+is cleared, and a stall in the cycle of a clear, or in the cycle before it,
+leaves STALLED at 1. ``rst_core_n`` clears both bits and the gap.
+
+The bits tell software whether a run stayed within the conditions of the
+latency bound in `Rates and latency`_. While SLOW stays clear each of the three
+waits of the ``3P`` term is at most 100 cycles, so a run that starts with both
+bits cleared and ends with both still clear sent every beat within
+``3 * 100 + 600 = 900`` cycles of its spectrum. Software therefore clears both
+bits before it sets CONTROL.RUN and reads them once STATUS.RUNNING has fallen.
+A clear during the run loses the record of what came before it.
+
 Runs
 ~~~~
 

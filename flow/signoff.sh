@@ -3,48 +3,74 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# revision: base, eco for the revision with the dm output on the north edge, or all for both side
-# by side, each with half of the machine's cores
+# revision: base, eco for the revision with the dm output on the north edge, meco and eco_meco for
+# revision 2 as a metal-only change of each, or all for the four, two side by side at a time with
+# half of the machine's cores each
 revision="${1:-base}"
 threads="${NUM_THREADS:-8}"
 if [ "$revision" = all ]; then
     mkdir -p build/checks
     each=$(( ($(nproc) - 1) / 2 ))
     [ "$each" -ge 1 ] || each=1
-    NUM_THREADS=$each "$0" base > build/checks/signoff_base.log 2>&1 &
-    base_job=$!
-    NUM_THREADS=$each "$0" eco > build/checks/signoff_eco.log 2>&1 &
-    eco_job=$!
-    wait $base_job
-    base_status=$?
-    wait $eco_job
-    eco_status=$?
-    for name in base eco; do
-        echo "== $name (log in build/checks/signoff_$name.log)"
-        grep -E '^(pass|FAIL|SIGNOFF|[a-z]+: [0-9]+ passed)' build/checks/signoff_$name.log
+    # The memory in use is sampled every five seconds over the four runs. One sign-off run peaks near
+    # 10 GB, so two side by side fit the machine and three did not.
+    memory=build/checks/memory.tsv
+    echo -e "seconds\tused_mb" > $memory
+    ( start=$(date +%s); while sleep 5; do
+        echo -e "$(( $(date +%s) - start ))\t$(free -m | awk '/^Mem:/ {print $3}')" >> $memory
+    done ) &
+    sampler=$!
+    status=0
+    for pair in "base eco" "meco eco_meco"; do
+        jobs_of_pair=()
+        for name in $pair; do
+            NUM_THREADS=$each "$0" "$name" > build/checks/signoff_$name.log 2>&1 &
+            jobs_of_pair+=($!)
+        done
+        for job in "${jobs_of_pair[@]}"; do
+            wait "$job" || status=1
+        done
     done
-    [ "$base_status" -eq 0 ] && [ "$eco_status" -eq 0 ]
-    exit
+    kill $sampler
+    for name in base eco meco eco_meco; do
+        echo "== $name (log in build/checks/signoff_$name.log)"
+        grep -E '^(pass|FAIL|SIGNOFF|[a-z_]+: [0-9]+ passed)' build/checks/signoff_$name.log
+    done
+    awk -F'\t' 'NR > 1 && $2 > peak {peak = $2} END {printf "peak memory in use: %.1f GB of %.1f GB\n", peak / 1024, '"$(free -m | awk '/^Mem:/ {print $2}')"' / 1024}' $memory \
+        | tee build/checks/memory.txt
+    exit $status
 fi
+# the constraints' revision, and the start of a metal-only change
+constraints=$revision
 case "$revision" in
     base)
         config=signoff/dedisp.toml
         final=build/dedisp/close
-        out=build/checks/signoff
-        parasitics=build/signoff/dedisp/parasitics
         ;;
     eco)
         config=signoff/dedisp_eco.toml
         final=build/dedisp_eco/eco_close
-        out=build/checks/signoff_eco
-        parasitics=build/signoff/dedisp_eco/parasitics
+        ;;
+    meco)
+        config=signoff/dedisp_meco.toml
+        final=build/dedisp_meco/meco
+        constraints=base
+        ;;
+    eco_meco)
+        config=signoff/dedisp_eco_meco.toml
+        final=build/dedisp_eco_meco/meco
+        constraints=eco
         ;;
     *)
         echo "signoff.sh: unknown revision $revision"
         exit 2
         ;;
 esac
-export REVISION="$revision"
+name=$(basename "$config" .toml)
+out=build/checks/signoff_$revision
+[ "$revision" = base ] && out=build/checks/signoff
+parasitics=build/signoff/$name/parasitics
+export REVISION="$constraints"
 rm -rf "$out"
 mkdir -p "$out"
 passed=0
@@ -71,14 +97,14 @@ signoff_full() {
 }
 
 floorplan_check() {
-    CHECK_REVISION=$revision CHECK_STAGE=routed CHECK_DB=$final/dedisp.odb openroad -no_init -no_splash -exit flow/check_floorplan.tcl
+    CHECK_REVISION=$constraints CHECK_STAGE=routed CHECK_DB=$final/dedisp.odb openroad -no_init -no_splash -exit flow/check_floorplan.tcl
 }
 
 # the routed floorplan check must fail on a copy with one signal wire on met5
 floorplan_fault() {
     CHECK_DB=$final/dedisp.odb FAULT_DB=$out/met5_wire.odb \
         openroad -no_init -no_splash -exit tests/faults/met5_wire.tcl || return 1
-    if CHECK_REVISION=$revision CHECK_STAGE=routed CHECK_DB=$out/met5_wire.odb openroad -no_init -no_splash -exit \
+    if CHECK_REVISION=$constraints CHECK_STAGE=routed CHECK_DB=$out/met5_wire.odb openroad -no_init -no_splash -exit \
         flow/check_floorplan.tcl > $out/met5_wire_check.log 2>&1; then
         echo "the check passed a signal wire on met5"
         return 1
@@ -141,14 +167,21 @@ clock_arrival_fault() {
 
 step signoff signoff_full
 step clock_arrival clock_arrival
-step clock_arrival_fault clock_arrival_fault
 step scan_shift tests/gate/scan_shift.sh "$final/dedisp.v" "$out/scan_shift"
 step four_state tests/gate/xcheck.sh "$final/dedisp.v" "$out/four_state"
-step gate_faults tests/gate/faults.sh "$final/dedisp.v" "$out/gate_faults"
 step clock_slew env CHECK_DB="$final/dedisp.odb" CHECK_OUT="$out/clock_slew" NUM_THREADS="$threads" flow/clock_slew.sh
-step clock_slew_fault clock_slew_fault
 step routed floorplan_check
-step routed_fault floorplan_fault
+
+# The deliberate faults of the own checks run on the two revisions that the metal-only changes
+# start from.
+case "$revision" in
+    base|eco)
+        step clock_arrival_fault clock_arrival_fault
+        step gate_faults tests/gate/faults.sh "$final/dedisp.v" "$out/gate_faults"
+        step clock_slew_fault clock_slew_fault
+        step routed_fault floorplan_fault
+        ;;
+esac
 if [ "$revision" = eco ]; then
     step pin_fault pin_fault
 fi
