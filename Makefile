@@ -25,7 +25,7 @@ export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(op
 
 OPENROAD := openroad -no_init -no_splash -exit
 
-.PHONY: all views synth scan floorplan pdn place spares stitch cts balance groute route close gds handoff gate clock_slew signoff check clean FORCE
+.PHONY: all views synth scan floorplan pdn place spares spares_picture stitch cts balance groute route close gds handoff gate clock_slew signoff check clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -159,7 +159,8 @@ export PYTHONDONTWRITEBYTECODE := 1
 # round splits is judged again only in the round after it. Extraction runs in a session of its
 # own, since it drops the router's patches.
 # $(call close_round,ROUND,DATABASE BEFORE IT,SETTINGS); CLOSE_CLOCK_BALANCE=1 balances the tree again on
-# the round's extraction, in the first three rounds (flow/close.tcl gives the reason for the third).
+# the round's extraction, in the first three rounds (flow/close.tcl gives the reason for the third),
+# and CLOSE_HOLD_REPAIR=0 leaves hold to the rounds after the first two balances.
 define close_round
 $(BUILD)/$(1)_rc/inputs.sha256: $(BUILD)/$(2)/dedisp.odb FORCE
 	$$(call hash,$(FLOW_COMMON) flow/extract.tcl $(BUILD)/$(2)/dedisp.odb)
@@ -173,8 +174,8 @@ $(BUILD)/$(1)/inputs.sha256: $(BUILD)/$(1)_rc/slow.spef FORCE
 $(BUILD)/$(1)/dedisp.odb: $(BUILD)/$(1)/inputs.sha256
 	$$(call run,$(1),env $(3) CLOSE_DB=$(BUILD)/$(2)/dedisp.odb CLOSE_SPEF=$(BUILD)/$(1)_rc CLOSE_OUT=$(BUILD)/$(1) flow/close.sh)
 endef
-$(eval $(call close_round,close_1,route,CLOSE_CLOCK_BALANCE=1))
-$(eval $(call close_round,close_2,close_1,CLOSE_CLOCK_BALANCE=1))
+$(eval $(call close_round,close_1,route,CLOSE_CLOCK_BALANCE=1 CLOSE_HOLD_REPAIR=0))
+$(eval $(call close_round,close_2,close_1,CLOSE_CLOCK_BALANCE=1 CLOSE_HOLD_REPAIR=0))
 $(eval $(call close_round,close_3,close_2,CLOSE_CLOCK_BALANCE=1))
 $(eval $(call close_round,close,close_3))
 
@@ -183,6 +184,13 @@ $(BUILD)/final/inputs.sha256: $(BUILD)/views/done $(BUILD)/close/dedisp.odb FORC
 
 $(BUILD)/final/dedisp.gds: $(BUILD)/final/inputs.sha256
 	$(call run,final,$${PYTHON_EXE:?must name a Python with the klayout module} flow/gds.py --views $(BUILD)/views $(BUILD)/close/dedisp.def $@)
+
+# the final base with its spare sets marked
+spares_picture: $(BUILD)/final/spares.png
+
+$(BUILD)/final/spares.png: $(BUILD)/close/dedisp.odb flow/spares_picture.py
+	$${PYTHON_EXE:?must name a Python with the klayout module} flow/spares_picture.py $(BUILD)/close/dedisp.def $@ \
+		$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(BUILD)/views/*.lef
 
 # The sign-off command in full and the project's own checks on the final layouts of both
 # revisions and of their metal-only changes, two side by side at a time. It takes hours and runs

@@ -215,7 +215,15 @@ foreach object $held_objects {
     $object setDoNotTouch 1
 }
 repair_timing -setup -setup_margin 0.03 -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_target
+
+# Hold is repaired only from the round whose balance is the last large one (CLOSE_HOLD_REPAIR=0 in
+# the rounds before it). A round's delay cells take a leaf buffer's load off a gated lane's net,
+# and the lane's other leaves then arrive up to 0.08 ns earlier until the next round balances
+# them. In release 1.1 (record 016) the first two rounds padded 44 and 21 paths from such lanes'
+# sums into the output's holding register (fine lanes 18 and 23) against those early leaves.
+if {![info exists ::env(CLOSE_HOLD_REPAIR)] || $::env(CLOSE_HOLD_REPAIR)} {
+    repair_timing -hold -hold_margin $hold_target
+}
 foreach object $held_objects {
     $object setDoNotTouch 0
 }
