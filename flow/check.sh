@@ -28,6 +28,12 @@ signoff_partial() {
     signoff run signoff/dedisp.toml -j "$threads" "$@" | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PARTIAL'
 }
 
+# revision 2's bench, coverage and mutants on its patched copy of the sources
+signoff_rev2() {
+    make rev2 > "$out/rev2_sources.log" 2>&1 || { cat "$out/rev2_sources.log"; return 1; }
+    signoff run signoff/dedisp_meco.toml -j "$threads" "$@" | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PARTIAL'
+}
+
 floorplan_check() {
     CHECK_STAGE=$1 CHECK_DB=$2 openroad -no_init -no_splash -exit flow/check_floorplan.tcl
 }
@@ -43,12 +49,27 @@ floorplan_fault() {
     grep -q '^FAIL  row_b' $out/fault_check.log && grep -q '^FAIL  output_corner' $out/fault_check.log
 }
 
+# the spare sets' check must fail on a copy with one of the writer's sets moved 400 um away
+spares_fault() {
+    CHECK_DB=build/dedisp/spares/dedisp.odb FAULT_DB=$out/far_spares.odb \
+        openroad -no_init -no_splash -exit tests/faults/far_spares.tcl || return 1
+    if CHECK_SPARES=1 floorplan_check placed $out/far_spares.odb > $out/far_spares_check.log 2>&1; then
+        echo "the check passed a writer spare set 400 um from its unit"
+        return 1
+    fi
+    grep -q '^FAIL  spares_writer' $out/far_spares_check.log
+}
+
 step function signoff_partial --only lock,design,bench,coverage,mutants --out build/signoff/function
-step place make place NUM_THREADS="$threads"
+step function_rev2 signoff_rev2 --only design,bench,coverage,mutants --out build/signoff/function_rev2
+step place make place spares NUM_THREADS="$threads"
 step early signoff_partial --early build/dedisp/place/dedisp.odb --out build/signoff/early
 step floorplan floorplan_check floorplan build/dedisp/floorplan/dedisp.odb
 step placed floorplan_check placed build/dedisp/place/dedisp.odb
+step spares env CHECK_SPARES=1 CHECK_STAGE=placed CHECK_DB=build/dedisp/spares/dedisp.odb \
+    openroad -no_init -no_splash -exit flow/check_floorplan.tcl
 step floorplan_fault floorplan_fault
+step spares_fault spares_fault
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
