@@ -24,9 +24,10 @@ start=$(date +%s)
 # --induction runs k-induction on z3 in place of pdr, and --relation adds the named module's
 # assertions between the two copies to the miter.
 relation="--relation $here/lane_restart_relation.sv"
+offsets_relation="--relation $here/delay_offsets_relation.sv"
 proofs=(
     "lane_control $cases/lane_gate_scan_inverted.patch *u_lane.* *u_gate.*"
-    "delay_offsets $cases/offset_coarse_hold_low.patch *offset_coarse *coarse_multiple *group_start* *lane_delay* *fine_offsets *lane_report *set_delay"
+    "$offsets_relation delay_offsets $cases/offset_coarse_hold_low.patch *offset_coarse *coarse_multiple *group_start* *lane_delay* *fine_offsets *lane_report *set_delay"
     "--invariants --induction 8 history_control -"
     "history_control $cases/history_allow_stage1_open.patch *u_partial.window*"
     "--invariants run_release -"
@@ -43,7 +44,7 @@ if [ $group = fault ]; then
         "history_control $faults/history_allow_closed.patch *u_partial.window*"
         "--invariants --induction 8 history_control $faults/fetch_unavailable.patch"
         "--invariants run_release $faults/request_guard_short.patch"
-        "delay_offsets $faults/offset_coarse_load_low.patch *offset_coarse *coarse_multiple *group_start* *lane_delay* *fine_offsets *lane_report *set_delay"
+        "$offsets_relation delay_offsets $faults/offset_coarse_load_low.patch *offset_coarse *coarse_multiple *group_start* *lane_delay* *fine_offsets *lane_report *set_delay"
     )
 fi
 

@@ -133,7 +133,9 @@ fi
     if [ "$depth" -gt 0 ]; then
         echo "smtbmc z3"
     else
-        echo "abc pdr"
+        # a second -l turns off the anytime schedule that sby asks for. its slices per output are
+        # wall-clock time, so the search, and whether it converges, depend on the load.
+        echo "abc pdr -l"
     fi
     echo
     echo "[script]"
