@@ -241,3 +241,75 @@ by their make target or sign-off configuration.
        base placed them, and the ECO sizes up or buffers each moved net
        until its estimated slew is within 0.40 ns.
      - ``make eco``, ``signoff run signoff/dedisp_eco.toml`` (electrical)
+
+Release 1.2
+-----------
+
+The plan's sections on spare cells and on revision 2 as a metal-only change
+were read against the requirements, the interface specification and the
+release 1.1 layouts, and broken with the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Holding via3 to met5 cannot be kept. Revision 2 adds loads to nets
+       routed on met4 (``m_axis_tready``, ``m_axis_tvalid``, the core reset,
+       ``core_wdata[7]`` and ``[8]``), rerouting a changed net destroys its
+       via3 and met4 shapes, the router also moves neighbours, and a held
+       via3 sits on met3 that may move.
+     - serious
+     - Only via4 and met5 are held, which carry the grid and belong to the
+       top level. The change may use met1 to met4, and the changed masks are
+       listed.
+     - ``signoff run signoff/dedisp_meco.toml`` and
+       ``signoff/dedisp_eco_meco.toml``, check frozen with the held layers,
+       and its ``nets_rerouted`` figure
+   * - R2
+     - Spares spread only in proportion to cell area leave the input writer
+       about 4 cells, ``dd_regs`` about 5 and ``dd_cfg_port`` about 8, while
+       SLOW alone needs about 9 flops and 16 gates (24 as written).
+     - serious
+     - Each control unit gets a minimum number of sets within 150 um of its
+       anchor (six at the writer), and the rest are spread by area.
+     - ``make meco_dry`` (the mapping on the placed base, with each mapped
+       cell's distance from its unit), and the test command's ``spares`` and
+       ``spares_fault`` steps
+   * - R3
+     - A sticky STALLED bit at the output needs two die-crossing nets, the
+       clear out of the south strip and the bit back to the read mux, each
+       about 1.7 mm, and no cell can be added as a repeater or a diode.
+     - serious
+     - Only the stall event is registered at ``dd_output``, in one spare
+       flop, and the sticky bit and its clear stay in ``dd_regs``, so one net
+       crosses with a whole cycle. Each set holds antenna diodes, a buffer
+       and a hold delay cell.
+     - slack and antenna checks of both metal-only layouts, and
+       ``+test=stall`` (a clear made inside a 2,500-cycle stall must leave
+       STALLED at 1)
+   * - R4
+     - Sign-off's bench fails on the revision 2 layouts, since its identity
+       read expects revision 0x01 and its STATUS checks expect bits 7 and 8
+       at 0, and the rtl check reads the design's own Verilog.
+     - serious
+     - Revision 2's RTL, model and bench changes are patches in ``eco/rev2``
+       that make applies to a copy, and the metal-only configurations name
+       that copy's ``design.json`` and its synthesized netlist.
+     - ``signoff run`` of both metal-only configurations (bench, coverage,
+       mutants, equiv, rtl), and the test command's ``function_rev2`` step
+   * - R5
+     - Software clears STALLED after a stall in mid-run, and both bits read 0
+       at the end although beats within 1,024 cycles of the stall were not
+       bounded.
+     - moderate
+     - The interface specification states the use: both bits are cleared
+       before RUN is set and read once RUNNING has fallen.
+     - ``+test=stall`` (a clear after a 220-cycle stall, both bits clear at
+       the end with a latency over 900 cycles, and the beats from 1,024
+       cycles after the clear held to 900)
