@@ -714,9 +714,9 @@ its chain, so that neither the tree nor the chains change.
 
 A change of function is made near the unit that it touches, so each control
 unit gets a minimum number of sets within 150 um of its anchor, the median of
-its registers with a reset. Revision 2 (below) needs about nine flops and 16
-gates at the input writer, so the writer gets six sets (12 flops with a
-reset), ``dd_regs`` three, and ``dd_cfg_port``, ``dd_sequencer`` and
+its registers with a reset. Revision 2 (below) needs nine flops with a reset
+and about 24 gates at the input writer, so the writer gets six sets (12
+flops with a reset), ``dd_regs`` three, and ``dd_cfg_port``, ``dd_sequencer`` and
 ``dd_output`` two each. The sets of a unit start on a ring of 40 um round the
 anchor. The other 17 sets are shared out over tiles of 250 um in proportion to
 the standard-cell area in each (largest remainder), and start at the tile's
@@ -724,6 +724,46 @@ centre of cell area. With the other cells locked, the legalizer spreads each
 set over the free sites round its start, so the placement of the design is
 unchanged. The stage fails if a unit's set ends over 150 um from its anchor,
 and reports each set's reach in ``spares.rpt``.
+
+Revision 2 as a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 2 (the interface specification, Revision 2) is taken on both
+signed-off layouts in the metal layers alone: ``dedisp_meco`` from the base
+and ``dedisp_eco_meco`` from the ECO revision. The base and the ECO revision
+stay on revision 1. Revision 2's RTL, model and bench are the patches
+``eco/rev2/rtl.patch`` and ``eco/rev2/tb.patch``, which ``eco/rev2.sh``
+applies to a copy under ``build/rev2``, and the copy is synthesized there by
+``flow/synth.tcl`` unchanged. Its netlist is the reference of the equivalence
+check of both metal-only layouts, and the copy's ``design.json`` names their
+bench.
+
+The change in gates is ``eco/rev2/patch.v``, a netlist of 86 spare cells
+whose ports are nets of the revision 1 layout: 12 ``sdfrtp_1`` (the stall
+event, the gap count, its in-run flag, the set pulse and the two sticky
+bits), 54 gates of the sets' types, one delay cell on the stall flop's
+input for hold, and 15 ``buf_4``: 13 repeat the stall event across the die,
+one the set pulse, and one buffers ``spectrum_accepted`` into the writer's
+new logic. An output that
+replaces a net (``core_rdata[7]`` to ``[9]``, corrected for the STATUS and ID
+reads) takes every load of that net, whose driver keeps the revision 1 value.
+The stall event is registered at the output registers and crosses the die
+once, with a whole cycle, to the sticky bit in ``dd_regs``.
+
+``eco/meco.tcl`` maps each patch cell onto the nearest free spare of its
+type, its unit's sets first, aiming from the unit's anchor toward the pins of
+its nets; the repeaters are chosen together along a path clear of the
+macros, and a last pass trades spares while the squared spans of the nets
+fall. The spares' pins are then moved, the nets whose pins changed have their
+wires destroyed, and only they are routed again (global routing in its
+incremental mode, then detailed routing). Signals route on met1 to met4, so
+the wires and vias on via4 and met5, the grid's, are untouched, and the script
+checks that they are unchanged. No cell is added, removed, moved or resized,
+fill included, and no filler is removed. A net that breaks the antenna rule
+gets a free spare diode. ``eco/meco.sh`` then extracts the result and times
+every pin of the spares used (``eco/meco_paths.tcl``). The script writes
+the spares used and the nets changed as CSV lists. ``make meco_dry`` runs the
+mapping alone on the placed base.
 
 Power grid
 ~~~~~~~~~~

@@ -30,7 +30,7 @@ define meco_rules
 $(1)_BUILD := build/$(1)
 
 $$($(1)_BUILD)/meco/inputs.sha256: $(2) $(REV2)/synth/dedisp.v FORCE
-	$$(call hash,$(FLOW_COMMON) eco/meco.tcl eco/meco.sh eco/rev2/patch.v flow/antenna.tcl constraints/dedisp.sdc $(2) $(BUILD)/views/*.lef)
+	$$(call hash,$(FLOW_COMMON) eco/meco.tcl eco/meco.sh eco/meco_paths.tcl eco/rev2/patch.v flow/reroute.tcl flow/paths.tcl flow/extract.tcl flow/antenna.tcl constraints/dedisp.sdc $(2) $(BUILD)/views/*.lef)
 
 $$($(1)_BUILD)/meco/dedisp.odb: $$($(1)_BUILD)/meco/inputs.sha256
 	@mkdir -p $$(@D)

@@ -69,6 +69,8 @@ record  commit    setup   TNS       overflow  hold    clk slew  slew     antenna
 016 S2  6f46247   n/a     n/a       0         n/a     n/a       n/a      n/a      n/a   n/a   n/a       n/a      n/a       stopped in closure (by hand)
 016 S3  60197a1   +0.790  0         0         +0.083  113.9     0        pass     pass  pass  0.05%     173.7    634,321   PASS, release 1.1
 016 S3  60197a1   +0.790  0         0         +0.083  113.9     0        pass     pass  pass  0.05%     173.8    634,476   PASS, release 1.1 (ECO)
+017 T1  0d5aa88+  +0.961  0         0         +0.081  114.7     0        pass     pass  pass  0.05%     174.7    641,594   PASS; own arrival FAIL
+017 T1  0d5aa88+  +0.961  0         0         +0.081  114.7     0        pass     pass  pass  0.05%     174.9    641,749   PASS (ECO); arrival FAIL
 ======  ========  ======  ========  ========  ======  ========  =======  =======  ====  ====  ========  =======  ========  ==========================
 
 A commit with a plus ran with the working changes that record names. Record
@@ -90,5 +92,7 @@ antenna repair in the second closure round, S1 signed off both revisions
 and failed the arrival step, S2 was stopped by hand in its second closure
 round, and S3 is release 1.1, signed off by ``--release`` runs on both
 layouts (the record gives why its sign-off step ran twice); S2 ran at 7
-threads. Hold in
+threads. Record 017's run T1 is a development build with the spare sets,
+from release 1.1's placement on the flow of ``0d5aa88``; its first closure
+round was stopped and run again (the record gives why). Hold in
 record 006 is the worst over modes, -6.69 ns in shift at ss.

@@ -74,6 +74,53 @@ and IR drop are estimates, as sign-off notes. The antenna and electrical
 results on the SRAM pins rest on the run-time SRAM views' assumed antenna
 areas and removed 0.04 ns limit (the plan, SRAM views), and are estimates too.
 
+## Release 1.2, in progress: spare cells and revision 2
+
+Release 1.2 puts spare cells into the base and takes RTL revision 2 (two
+STATUS flags for the top level's time stamps, ID revision 0x02) as a
+metal-only change of both signed-off layouts (the plan, Spare cells; the
+interface specification, Revision 2). It is not released: the figures below
+come from record 017, run T1, a development build on commit `0d5aa88`'s flow
+in one working folder, not a clean checkout.
+
+* Spares: a make stage after placement puts 32 sets of 20 cells (640, 0.94%
+  of the routed base's 67,839 instances) within 150 um of each control unit
+  and over the logic by cell area, tied off and dont_touch, their flops on
+  ungated leaves and on the scan chains (picture below, spares in red).
+* Revision 2 is a patch of RTL, model and bench in `eco/rev2`, applied by make
+  to a copy and synthesized there with the base's script; revision 1's netlist
+  is unchanged. Its bench passes, with coverage 99.72% of lines and 99.64% of
+  branches and mutants 27 of 30 and 19 of 20, and the test command runs it.
+* Closure repairs hold from its third round on, after the first two balances,
+  which had made hold repair pad paths against leaves that those balances
+  left early: 89 hold buffers in T1 against release 1.1's 139.
+* `make proofs` decides under load: the proofs turn off ABC's wall-clock
+  schedule (6 of 6 in 28 s at a load average near 10).
+
+| figure (base at ss unless given) | release 1.1 (016 S3) | T1 (017) |
+|---|---|---|
+| sign-off | PASS | PASS |
+| placed instances, spare cells | 67,112, 0 | 67,839, 640 |
+| cell area | 634,321 um2 | 641,594 um2 |
+| delay cells of the balance stage's rounds, of closure's | 73, 29, 14; 119, 45, 5 | 147, 35, 23; 157, 2, 0 |
+| arrival spread, worst tree slew (own step, bound 0.45 ns each) | 0.352, 0.375 ns | 0.348, **0.460 ns** |
+| sign-off's clock skew figure, port registers | 0.336, 0.174 ns | 0.328, 0.151 ns |
+| setup at ss, hold at ff | +0.790, +0.083 ns | +0.961, +0.081 ns |
+| hold buffers | 139 | 89 |
+| clock power, total power | 25.18, 173.68 mW | 25.76, 174.73 mW |
+| ECO revision's changed share | 62 of 67,112 | 62 of 67,839 (0.091%) |
+
+<img src="runs/spares.png" alt="routed base of run T1 with the spare sets in red" width="600">
+
+T1's base fails the project's arrival step on the tree slew: one 430-um
+clock net above the partial-series SRAMs routed at about three times its
+length and reads 0.460 ns at its far loads, which the tree stage had split on
+placement estimates (0.18 ns). The fix is a respin from the tree stage, not
+yet run. The metal-only change itself, its sign-off configurations
+(`signoff/dedisp_meco.toml`, `signoff/dedisp_eco_meco.toml`) and the
+four-layout `make signoff` with its measured memory are not yet run from
+`make` (open, below).
+
 ## Release 1.1: the clock tree rebuilt at its cause
 
 Release 1.0 left sign-off's clock skew figure at 0.930 ns and the project's
@@ -191,15 +238,39 @@ latency in the interface specification that the plan and the integration
 notes follow, the time of `make signoff` given as a range, and the runs
 table's TNS and overflow columns with rows for records 002 and 005.
 On commit `60197a1`, `make proofs_fault` rejected 8 of 8 faults (146 s);
-`make proofs` proved 5 of 6 (open, below).
+`make proofs` proved 5 of 6 there. Since then the proofs turn off ABC's
+wall-clock schedule, and on commit `5f9b939` `make proofs` proved 6 of 6 in
+28 s at a load average near 10 and `make proofs_fault` rejected 8 of 8
+(record 017).
+
+Closed for release 1.2 so far (record 017, run T1, not a release): the spare
+plan and its stage, with the floorplan check of each unit's sets and its
+deliberate fault in the test command; revision 2's specification, RTL, model
+and bench as patches, with its bench, coverage and mutants in the test
+command; closure's hold buffers traced to their paths and repaired at the
+cause (89 against 139); the base and the ECO revision rebuilt on the spares
+and both ended in SIGNOFF PASS (29 and 30 checks).
 
 Open:
 
-* Hold buffers: 139 in release 1.1 against release 1.0's 114, the one target
-  of the respin that is missed (its cause in the section on release 1.1
-  above). The trees that met it (records 014 and 015, 96 to 103) were
-  resumed at closure or, built from a clean checkout, failed the arrival
-  step.
+* Release 1.2 is not released. The base of run T1 fails the arrival step's
+  tree slew (0.460 ns against 0.45 ns at four pins of one clock net that
+  routed at three times its length above the partial-series SRAMs); the tree
+  stage must split such nets with a margin for the routed wire, and that
+  respin has not been run.
+* The metal-only change of revision 2 (`eco/meco.tcl`, `make meco`) has not
+  been signed off on either layout, and the changed masks and hand-off views
+  of `dedisp_meco` and `dedisp_eco_meco` are not yet produced by a whole
+  `make signoff`.
+* `make signoff` now runs its four sign-off runs two at a time and samples the
+  memory in use into `build/checks/memory.txt`; no four-layout run has
+  measured it yet.
+* Hold buffers: release 1.1 has 139 against release 1.0's 114. Run T1 has 89
+  with closure's hold repair moved after its first two balances (record
+  017); a clean-checkout release with it is still to come.
+* Revision 2's bench cannot tell a clear that wins over a set in the same
+  cycle from the specified set that wins: the one case that differs, a stall
+  that ends in the cycle before the clear, cannot be placed from the pins.
 * The arrival spread of release 1.1 leaves 98 ps of the 0.45 ns bound. The
   balance does not model the load that a delay cell takes off the net above
   it; closure's third balancing round measures it instead (the plan, Clock
@@ -209,20 +280,13 @@ Open:
   nets; the round then runs again without it. The global-route stage's own
   antenna repair (flow/route.tcl) still runs several iterations in one
   session; it has not crashed.
-* `make signoff` runs both revisions' sign-off side by side, about 10 GB of
-  memory each; a third sign-off run beside them took the machine's 48 GB and
-  the kernel ended one (record 016).
+* A sign-off run takes about 10 GB of memory; a third beside two others took
+  the machine's 48 GB and the kernel ended one (record 016).
 * Below the sustained input rate the latency is bounded by `3P + 600` cycles,
   which reaches 900 at one spectrum in 100 cycles; the bench measured 843
   cycles at 100 and 927 at 128, so it passes 900 near one in 119 (the
   interface specification, Rates and latency). The four-sample pass makes this
   wait unavoidable inside the tile, and it is listed for the top level.
-* `make proofs` on commit `60197a1` proved 5 of 6 and left
-  `lane_control lane_gate_scan_inverted` undecided at its 20-minute limit,
-  twice: beside the release's sign-off runs, and alone on the machine
-  (1,204 s). The RTL and the proofs are those of release 1.0, whose record
-  proved all six in 78 s; the cause was not traced. That survivor has no
-  finished proof in this release.
 * The reset runs with late-settling synchronizers run on two seeds in the
   bench, since the bench holds at most twelve runs.
 
@@ -237,16 +301,19 @@ is sign-off.
 
 | command | what it does |
 |---|---|
-| `make check` | the test command: bench, coverage and mutants through `signoff`, the flow to placement, `signoff --early` on the placed database, and the floorplan check with its deliberate fault |
+| `make check` | the test command: bench, coverage and mutants through `signoff` for revision 1 and for revision 2's patched copy, the flow to placement and the spare sets, `signoff --early` on the placed database, and the floorplan and spare checks with their deliberate faults |
 | `make place` | synthesis, scan flops, floorplan, power grid and placement into `build/dedisp/` |
+| `make spares` | the spare sets on the placed base, with each set's reach from its unit in `spares.rpt`; `make spares_picture` draws the final base with them marked |
 | `make route` | clock tree, scan stitching, the tree balanced again on the global router's wires (`make balance`), global route with antenna repair, detailed route |
 | `make gds` | four rounds of closure on extracted parasitics, then the GDS with the kit's layouts |
 | `make handoff` | the base's abstract LEF, netlists, SPEF and a Liberty model for each corner, and the SDC of each mode |
 | `make eco` | the ECO revision on a copy of the routed base, in `build/dedisp_eco/`: pin move and repair, then one closure round with the clock frozen |
 | `make eco_trial` | the base timed at the revision's budgets with the pins moved and nothing repaired |
 | `make eco_handoff`, `make eco_changes` | the revision's hand-off views, and `eco/changed_instances.csv` (generated, with its generator `eco/changed_instances.py`) |
-| `make signoff` | everything above for both revisions, then `signoff run` in full on `signoff/dedisp.toml` and `signoff/dedisp_eco.toml` side by side, and on both layouts the project's own checks, each with a deliberate fault: the `clk_core` arrival spread and tree slew on sign-off's extraction at ss, scan shift and four-state simulations of the final netlist, clock-path slew at every corner and mode, and the routed floorplan check (pin sides by revision); from a clean build folder it took from 2 h 24 min (record 013) to 4 h 26 min (record 016, run S3, beside another build for its first 2 h 45 min, detailed routing 3,311 s against 2,056 s), and 4 h 10 min for release 1.0's README commit on another machine of the same kind (same verdicts and figures); it needs about 10 GB of memory for each revision's sign-off, and it is not part of the test command |
+| `make signoff` | everything above for both revisions and both metal-only changes, then `signoff run` in full on `signoff/dedisp.toml` and `signoff/dedisp_eco.toml` side by side, then on `signoff/dedisp_meco.toml` and `signoff/dedisp_eco_meco.toml` side by side, and on every layout the project's own checks, with their deliberate faults on the first two: the `clk_core` arrival spread and tree slew on sign-off's extraction at ss, scan shift and four-state simulations of the final netlist, clock-path slew at every corner and mode, and the routed floorplan check (pin sides by revision); from a clean build folder it took from 2 h 24 min (record 013) to 4 h 26 min (record 016, run S3, beside another build for its first 2 h 45 min, detailed routing 3,311 s against 2,056 s), and 4 h 10 min for release 1.0's README commit on another machine of the same kind (same verdicts and figures); it needs about 10 GB of memory for each sign-off run (the four-layout schedule is not yet measured), and it is not part of the test command; the times above are of the two-layout releases |
 | `TREE_DB=build/dedisp/cts/dedisp.odb openroad -no_init -no_splash -exit flow/tree_power.tcl` | the tree cells' power and the worst clock-pin slew at tt on placement estimates, for comparing trees of one placement (an estimate, not a check, and not sign-off's power) |
+| `make rev2`, `make rev2_synth` | revision 2's sources (the patches of `eco/rev2` on a copy) and its netlist, in `build/rev2/` |
+| `make meco_dry`, `make meco` | the mapping of revision 2 onto the placed base's spares alone, and the metal-only change of both layouts into `build/dedisp_meco/` and `build/dedisp_eco_meco/` |
 | `make proofs` | equivalence proofs of the four surviving mutants (SymbiYosys); `make proofs_fault` runs them on deliberate faults and must fail |
 
 `build/` may be a link to a folder elsewhere. A stage runs again only when the
@@ -260,8 +327,8 @@ content of its inputs changes.
 | `tb/` | testbench, reference model, SRAM behavioural models and the synchronizer settling package |
 | `constraints/` | the SDC of both modes and both revisions |
 | `flow/` | Yosys, OpenROAD and KLayout scripts, one a stage, the project's own checks and the sign-off driver |
-| `eco/` | the ECO revision's scripts, make stages and changed-instance list |
-| `signoff/` | the sign-off configurations of both revisions, the locked limits and the revision's own limits |
+| `eco/` | the ECO revision's scripts, make stages and changed-instance list; revision 2's patches and the metal-only change |
+| `signoff/` | the sign-off configurations of both revisions and of their metal-only changes, the locked limits and the revision's own limits |
 | `doc/` | specification, plan, review table, integration notes |
 | `runs/` | run table, run records, sign-off record, layout pictures |
 | `tests/` | gate-level benches, the mutant proofs and their cases, and the deliberate faults for the project's own checks |
