@@ -138,9 +138,68 @@ then took 938 s, and relation assertions between its two copies brought it to
 19 s. On commit ``5f9b939``, ``make proofs`` proved 6 of 6 in 28 s with the
 machine's load average near 10, and ``make proofs_fault`` rejected 8 of 8.
 
+Metal-only change on T1's base
+------------------------------
+
+``make build/dedisp_meco/final/dedisp.gds`` ran ``eco/meco.sh`` on T1's
+signed-off base at 6 threads (989 s, the routing 843 s of it). The dry run
+of the mapping on the placed base, and this run, put every patch cell well
+within reach of its unit:
+
+======  =====  ====================  =======================================
+unit    cells  farthest from anchor  own sets' cells of a type all used
+======  =====  ====================  =======================================
+writer  42     79.7 um               ``nor2_2`` (12 of 12)
+regs    19     68.7 um               ``nor2_2`` (6 of 6)
+cfg     9      52.6 um               ``xor2_1`` (2 of 2)
+output  4      52.8 um               none
+======  =====  ====================  =======================================
+
+The 13 stall repeaters took the ``buf_4`` of the output's set, of seven sets
+westward along the north strip, of two in the middle strip, and of the
+sequencer's, a writer's and one south set on the way down to ``dd_regs``. From ``meco.rpt``::
+
+    spare cells used: 86
+    spare diodes used: 2
+    nets with changed pins: 146
+    nets routed again: 169
+    nets over the antenna rules: 0
+    shapes on via4 and met5: 3570, unchanged
+
+``signoff run signoff/dedisp_meco.toml --only frozen,equiv,rtl`` passed all
+three: frozen 8 of 8 (ports, base layers, clock tree, outline, pins, pin order,
+via4 and met5, 0 changes each; 0 cells added, removed, resized or moved;
+``nets_rerouted`` 185), equiv 6 of 6 against revision 2's resynthesized
+netlist, and rtl 7 of 7 against its patched RTL (2 of 22,627 compare points
+on random cycles, both in the delay generator). On the result's own
+extraction, setup at ss is +0.265 ns and hold at ff +0.082 ns over the design,
+and the new paths have at least +1.547 ns of setup at ss and +0.277 ns of hold
+at ff; ``m_axis_tready`` into the stall flop, through the spare delay cell,
+has +0.405 ns of hold at ff and +4.251 ns of setup at ss.
+
+The layout breaks the 0.5 ns slew limit on 7 nets (26 pins, worst 0.82 ns),
+so its electrical check cannot pass as built:
+
+* the stall net's stretch through the gap of SRAM row B between P1 and P2,
+  870 um between the nearest sets (0.73 ns), since no set stands at either
+  end of a row-B gap;
+* revision 1's weak drivers of ``core_rdata[7]`` (an ``o21ai_1``, 0.82 ns),
+  ``core_rdata[31]`` (0.62 ns) and ``core_we`` (0.52 ns), now also loaded by
+  taps 60 to 200 um away, since no spare stands within 30 um of them;
+* three patch nets between sets (``status_read`` 0.60 ns, ``gap_full``
+  0.57 ns, ``u_regs/status_slow`` 0.56 ns), whose gates could end in stronger
+  cells.
+
+The first two need spares that the base does not hold: a set at each end of
+a row-B gap and sets beside the read-data drivers of ``dd_regs``. The router
+rewired two clock leaf nets beside changed cells (their connections are
+unchanged, as the frozen check shows). A full sign-off of this layout was
+started and not finished before the session's end.
+
 Not run
 -------
 
-The metal-only change of either layout, its sign-off configurations and the
-changed masks; the four-layout ``make signoff`` and its measured memory; a
-clean-checkout run of this release.
+The metal-only change of the ECO revision beyond its dry run; the changed
+masks and the hand-off views of the metal-only layouts; the four-layout
+``make signoff`` and its measured memory; a clean-checkout run of this
+release.

@@ -258,9 +258,18 @@ Open:
   routed at three times its length above the partial-series SRAMs); the tree
   stage must split such nets with a margin for the routed wire, and that
   respin has not been run.
-* The metal-only change of revision 2 (`eco/meco.tcl`, `make meco`) has not
-  been signed off on either layout, and the changed masks and hand-off views
-  of `dedisp_meco` and `dedisp_eco_meco` are not yet produced by a whole
+* The metal-only change of revision 2 (`eco/meco.tcl`, `make meco`) was run
+  on T1's base only: 86 spare cells and 2 spare diodes, 146 nets with changed
+  pins, sign-off's frozen (via4 and met5 held, base layers and clock tree
+  unchanged, no cell added, removed, moved or resized), equiv and rtl checks
+  pass, and the new paths meet setup and hold at ss and ff. It breaks the
+  0.5 ns slew limit on 7 nets (worst 0.82 ns): a stall repeater stretch of
+  870 um through a gap of SRAM row B and revision 1's weak read-data drivers
+  loaded by far taps need spares that the base does not hold (a set at each
+  end of a row-B gap, sets beside `dd_regs`' read-data drivers), and three
+  patch nets need stronger final gates (record 017). Neither metal-only
+  layout is signed off, the ECO revision's has had only its dry run, and
+  their changed masks and hand-off views are not yet produced by a whole
   `make signoff`.
 * `make signoff` now runs its four sign-off runs two at a time and samples the
   memory in use into `build/checks/memory.txt`; no four-layout run has
