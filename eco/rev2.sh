@@ -4,7 +4,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 out=$1
-rm -rf "$out"
+rm -rf "$out/rtl" "$out/tb" "$out/design.json"
 mkdir -p "$out"
 cp -r rtl tb design.json "$out/"
 for patch in eco/rev2/rtl.patch eco/rev2/tb.patch; do
