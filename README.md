@@ -99,7 +99,7 @@ in one working folder, not a clean checkout.
 
 | figure (base at ss unless given) | release 1.1 (016 S3) | T1 (017) |
 |---|---|---|
-| sign-off | PASS | PASS |
+| sign-off, base and ECO revision | PASS, PASS | PASS, PASS |
 | placed instances, spare cells | 67,112, 0 | 67,839, 640 |
 | cell area | 634,321 um2 | 641,594 um2 |
 | delay cells of the balance stage's rounds, of closure's | 73, 29, 14; 119, 45, 5 | 147, 35, 23; 157, 2, 0 |
@@ -116,10 +116,11 @@ T1's base fails the project's arrival step on the tree slew: one 430-um
 clock net above the partial-series SRAMs routed at about three times its
 length and reads 0.460 ns at its far loads, which the tree stage had split on
 placement estimates (0.18 ns). The fix is a respin from the tree stage, not
-yet run. The metal-only change itself, its sign-off configurations
-(`signoff/dedisp_meco.toml`, `signoff/dedisp_eco_meco.toml`) and the
-four-layout `make signoff` with its measured memory are not yet run from
-`make` (open, below).
+yet run. The metal-only change (`make meco`) ran on T1's base: sign-off's
+frozen, equiv and rtl checks of `signoff/dedisp_meco.toml` pass on it, with
+via4 and met5 held and no cell changed, and 7 nets break the slew limit
+(open, below). The four-layout `make signoff` with its measured memory has
+not been run.
 
 ## Release 1.1: the clock tree rebuilt at its cause
 
