@@ -196,10 +196,18 @@ rewired two clock leaf nets beside changed cells (their connections are
 unchanged, as the frozen check shows). A full sign-off of this layout was
 started and not finished before the session's end.
 
+The same stage on T1's ECO revision (``make
+build/dedisp_eco_meco/meco/dedisp.odb``, 1,402 s at 6 threads) mapped the
+same 86 spares and 2 diodes, changed the pins of 146 nets, routed 180 again
+with none over the antenna rules and the 3,570 via4 and met5 shapes
+unchanged, and met timing on its own extraction at the ECO revision's budgets
+(setup at ss +0.265 ns, hold at ff +0.082 ns; ``m_axis_tready`` into the stall
+flop +0.418 ns of hold at ff). It has the same 26 pins over the slew limit.
+
 Not run
 -------
 
-The metal-only change of the ECO revision beyond its dry run; the changed
+Sign-off of the ECO revision's metal-only layout; the changed
 masks and the hand-off views of the metal-only layouts; the four-layout
 ``make signoff`` and its measured memory; a clean-checkout run of this
 release.

@@ -268,9 +268,9 @@ Open:
   870 um through a gap of SRAM row B and revision 1's weak read-data drivers
   loaded by far taps need spares that the base does not hold (a set at each
   end of a row-B gap, sets beside `dd_regs`' read-data drivers), and three
-  patch nets need stronger final gates (record 017). Neither metal-only
-  layout is signed off, the ECO revision's has had only its dry run, and
-  their changed masks and hand-off views are not yet produced by a whole
+  patch nets need stronger final gates (record 017). The same stage on
+  T1's ECO revision gives the same figures. Neither metal-only layout is
+  signed off, and their changed masks and hand-off views are not yet produced by a whole
   `make signoff`.
 * `make signoff` now runs its four sign-off runs two at a time and samples the
   memory in use into `build/checks/memory.txt`; no four-layout run has
