@@ -194,7 +194,7 @@ The first two need spares that the base does not hold: a set at each end of
 a row-B gap and sets beside the read-data drivers of ``dd_regs``. The router
 rewired two clock leaf nets beside changed cells (their connections are
 unchanged, as the frozen check shows). A full sign-off of this layout was
-started and not finished before the session's end.
+started and stopped by hand before it finished.
 
 The same stage on T1's ECO revision (``make
 build/dedisp_eco_meco/meco/dedisp.odb``, 1,402 s at 6 threads) mapped the
