@@ -285,7 +285,8 @@ resolves a change a cycle late delays that crossing by one cycle, so with late
 settling an access can take up to 14 cycles.
 The request crosses to ``clk_core`` as a toggle through a three-flop
 synchronizer, and the acknowledge comes back alike. Address, write data and
-read data cross held, so they are stable whenever the far side samples them.
+read data cross held, so they are stable whenever the far side samples them,
+and neither reset clears them.
 
 Resets
 ------
@@ -304,8 +305,9 @@ side always sees a reset before any toggle that it moves.
 * holds ``s_axis_tready`` and ``m_axis_tvalid`` low until the reset has been
   released,
 * leaves the slope table unchanged,
-* holds ``cfg_ack`` low. A request that is in progress when the reset
-  asserts, or that rises within two ``clk_cfg`` cycles after it (three if the
+* holds ``cfg_ack`` low. An acknowledge that reaches the port before it sees
+  the reset rises as usual and carries the access's read data. Any other
+  request that is in progress when the reset asserts, or that rises within two ``clk_cfg`` cycles after it (three if the
   level's synchronizer settles a cycle late), is not
   passed to the core again. It is acknowledged once the core is out of reset,
   it took effect before the reset or not at all, which is free, and its read

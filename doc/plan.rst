@@ -384,7 +384,8 @@ half of the handshake synchronously and holds ``cfg_ack`` low. The request and
 acknowledge toggles pass a ``dd_sync`` and one flop more, so the level always
 arrives first and no flop of a running domain sees an asynchronous edge from
 the other. Address, write data and read data cross held and are sampled only
-when the toggle arrives. Each crossing is bounded in the constraints by a
+when the toggle arrives. They have no reset, so that a reset of the sending
+domain cannot change them while the far side may still sample them. Each crossing is bounded in the constraints by a
 maximum delay of one ``clk_core`` period, with hold checks removed.
 
 With ``test_mode`` at 1 the reset pins reach their flops directly, so the

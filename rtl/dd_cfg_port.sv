@@ -82,12 +82,10 @@ module dd_cfg_port (
     end
   end
 
-  always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
-    if (!rst_cfg_n) begin
-      held_we <= 1'b0;
-      held_addr <= 8'd0;
-      held_wdata <= 32'd0;
-    end else if (port_state == PORT_IDLE) begin
+  // the held fields cross to clk_core, which may sample them at any clk_core edge, so no reset
+  // clears them; they are loaded in the cycle that starts a request, before its toggle
+  always_ff @(posedge clk_cfg) begin
+    if (port_state == PORT_IDLE) begin
       held_we <= cfg_we;
       held_addr <= cfg_addr;
       held_wdata <= cfg_wdata;
@@ -208,10 +206,10 @@ module dd_cfg_port (
     end
   end
 
-  // a clk_cfg reset clears the held fields asynchronously and may do so just
-  // before they are sampled, so the access is performed only in the third
-  // cycle after the sample, once the peer-in-reset level shows any such reset,
-  // and is dropped if it does
+  // a clk_cfg reset abandons the request in progress and clears its toggle,
+  // which the core could take for a new request, so the access is performed
+  // only in the third cycle after the sample, once the peer-in-reset level
+  // shows any such reset, and is dropped if it does
   assign core_req = (core_state == CORE_GUARD) && (guard_count == 2'd0) && cfg_released;
   assign access_done = ((core_state == CORE_BUSY) || core_req) && core_done;
 
@@ -257,10 +255,10 @@ module dd_cfg_port (
     end
   end
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      read_data_hold <= 32'd0;
-    end else if (access_done) begin
+  // the read data crosses to clk_cfg, which may sample it at any clk_cfg edge at which the
+  // acknowledge holds, so no reset clears it; it is loaded with the access, before its toggle
+  always_ff @(posedge clk_core) begin
+    if (access_done) begin
       read_data_hold <= core_we ? 32'd0 : core_rdata;
     end
   end
