@@ -201,7 +201,12 @@ bit    name         access  set when
 =====  ===========  ======  =====================================================================
 
 Writing 1 to a W1C bit clears it. If the tile sets the bit in the same cycle,
-the bit stays 1.
+the bit stays 1. REFUSED reads 1 from at most four ``clk_core`` cycles after
+the core cycle that refuses the write, and FRAMING from at most four after the
+transfer of the beat that shows the error (the beat with an early tlast, or
+beat 31 without tlast). DELAY is set while the pass that computes the clamped
+value runs, so it reads 1 before that pass's last beat is sent and before
+STATUS.RUNNING falls.
 
 Each SLOPE_DATA access, read or write, advances SLOPE_INDEX by one, from 255
 to 0. The slope table is an SRAM, so its contents are undefined after power-up
@@ -249,14 +254,17 @@ STATUS.RUNNING is 0. It then sets STATUS.RUNNING and STATUS.WARMUP, clears
 SPECTRA, and numbers spectra and passes from 0. Pass ``q`` starts once
 spectrum ``4q+3`` has been accepted.
 
-CONTROL.RUN is read by the input at each spectrum boundary, that is before
-beat 0 of a spectrum is accepted. Once RUN is 0 there, no further beat is
+CONTROL.RUN is read by the input in every cycle in which it waits for beat 0
+of a spectrum, that is from the start of the run or the transfer of a beat with
+tlast until beat 0 is accepted. Once RUN is 0 there, no further beat is
 accepted, every pass whose four spectra have all been accepted is completed and
 sent, spectra of an incomplete pass are dropped, and STATUS.RUNNING then falls.
 A spectrum already started is completed first. RUN cleared and set again
-between two boundaries has no effect. RUN set during the wind-down is stored
-and starts a new run once STATUS.RUNNING is 0, so the passes of two runs never
-overlap.
+between two boundaries has no effect. RUN set during the wind-down stays in
+CONTROL.RUN and starts a new run once STATUS.RUNNING is 0, if it is still 1
+then, so the passes of two runs never overlap. STATUS.RUNNING is then 0 for one
+``clk_core`` cycle, in which the new run starts. A write performed in that
+cycle is not refused and is used by the new run.
 
 While STATUS.RUNNING is 1, writes to STEP0 to STEP7 and SLOPE_DATA are not
 performed, SLOPE_INDEX does not advance, and STATUS.REFUSED is set. The
@@ -279,7 +287,9 @@ The port is a four-phase handshake, sampled and driven on the rising edge of
 #. A new request may start in any cycle after ``cfg_ack`` is seen low.
 
 ``cfg_rdata`` is 0 while ``cfg_ack`` is low, and after a write. An access
-takes at most 12 ``clk_cfg`` cycles from ``cfg_req`` to ``cfg_ack``, and the
+takes at most 12 ``clk_cfg`` cycles from ``cfg_req`` to ``cfg_ack``, counted
+from the last ``clk_cfg`` edge before ``cfg_req`` rises to the edge at which
+``cfg_ack`` rises, and the
 first access after either reset at most 16. A synchronizer whose first stage
 resolves a change a cycle late delays that crossing by one cycle, so with late
 settling an access can take up to 14 cycles.
@@ -305,15 +315,22 @@ side always sees a reset before any toggle that it moves.
 * holds ``s_axis_tready`` and ``m_axis_tvalid`` low until the reset has been
   released,
 * leaves the slope table unchanged,
-* holds ``cfg_ack`` low. An acknowledge that reaches the port before it sees
-  the reset rises as usual and carries the access's read data. Any other
-  request that is in progress when the reset asserts, or that rises within two ``clk_cfg`` cycles after it (three if the
-  level's synchronizer settles a cycle late), is not
-  passed to the core again. It is acknowledged once the core is out of reset,
-  it took effect before the reset or not at all, which is free, and its read
-  data is 0. A request that rises later during the reset waits, and is
-  performed once the core is out of reset. Each request is acknowledged
-  exactly once, and none is performed twice.
+* holds ``cfg_ack`` low from the third ``clk_cfg`` edge after the assertion
+  (the fourth if the level's synchronizer settles a cycle late) until the core
+  is out of reset. An acknowledge that reaches the port before then rises as
+  usual and carries the access's read data. Any other request that is in
+  progress when the reset asserts, or that rises before the first ``clk_cfg``
+  edge after it (the second if the level's synchronizer settles a cycle late),
+  is not passed to the core again. It is acknowledged once the core is out of
+  reset, it took effect before the reset or not at all, which is free, and its
+  read data is 0. A request that rises later during the reset waits, is
+  performed once the core is out of reset, and is acknowledged at most 16
+  ``clk_cfg`` cycles after ``rst_core_n`` rises, one more for each
+  synchronizer that settles late. If ``rst_core_n`` asserts before the third
+  ``clk_cfg`` edge after ``rst_cfg_n`` rises (the fourth if the level's
+  synchronizer settles a cycle late), a request raised since then waits in the
+  same way. Each request is acknowledged exactly once, and none is performed
+  twice.
 
 ``rst_cfg_n`` alone
 
@@ -321,6 +338,9 @@ side always sees a reset before any toggle that it moves.
   progress. The core has then either performed that request or not, and the
   order is free. A refused or performed write is never repeated,
 * leaves the core running, including its registers and the stream ports.
+
+The register master is reset with the port: ``cfg_req`` must be low when
+``rst_cfg_n`` rises.
 
 Both together clear everything above. The first request may be raised in the
 first ``clk_cfg`` cycle after ``rst_cfg_n`` is high, and is acknowledged once
@@ -343,7 +363,9 @@ transfer of the last beat of spectrum ``T`` to the transfer of the beat that
 carries sample ``T``. With spectra arriving every ``P`` cycles (``P`` at least
 64) and ``m_axis_tready`` high, every beat's latency is at most ``3P + 600``
 cycles. Sample ``4q`` must wait for spectra ``4q+1`` to ``4q+3``, which is the
-``3P`` term, and the two stages and the output take the rest. At the sustained
+``3P`` term, and the two stages and the output take the rest. With uneven
+arrival, ``P`` is the longest gap between the last beats of spectra ``T`` to
+``4q+3`` for sample ``T`` of pass ``q``, and at least 64. At the sustained
 rate this is at most 792 cycles, within the specification's 900. The bound
 reaches 900 cycles at ``P = 100``. The bench's slow-rate runs in sign-off
 (record 013) measured 843 cycles at ``P = 100`` and 927 cycles at
