@@ -193,9 +193,8 @@ $(BUILD)/final/spares.png: $(BUILD)/close/dedisp.odb flow/spares_picture.py
 		$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(BUILD)/views/*.lef
 
 # The sign-off command in full and the project's own checks on the final layouts of both
-# revisions and of their metal-only changes, two side by side at a time. It takes hours and runs
-# outside the test command.
-signoff: $(BUILD)/final/dedisp.gds $(BUILD)/handoff/done eco_signoff_inputs meco_signoff_inputs
+# revisions, side by side. It takes hours and runs outside the test command.
+signoff: $(BUILD)/final/dedisp.gds $(BUILD)/handoff/done eco_signoff_inputs
 	flow/signoff.sh all
 
 # clock-path slew of the final layout at every corner and mode

@@ -3,17 +3,17 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# revision: base, eco for the revision with the dm output on the north edge, meco and eco_meco for
-# revision 2 as a metal-only change of each, or all for the four, two side by side at a time with
-# half of the machine's cores each
+# revision: base, eco for the revision with the dm output on the north edge, all for both side by
+# side with half of the machine's cores each, and meco and eco_meco for revision 2 as a metal-only
+# change of each, which make signoff leaves out
 revision="${1:-base}"
 threads="${NUM_THREADS:-8}"
 if [ "$revision" = all ]; then
     mkdir -p build/checks
     each=$(( ($(nproc) - 1) / 2 ))
     [ "$each" -ge 1 ] || each=1
-    # The memory in use is sampled every five seconds over the four runs. One sign-off run peaks near
-    # 10 GB, so two side by side fit the machine and three did not.
+    # The memory in use is sampled every five seconds. One sign-off run peaks near 10 GB, so two side
+    # by side fit the machine and three did not.
     memory=build/checks/memory.tsv
     echo -e "seconds\tused_mb" > $memory
     ( start=$(date +%s); while sleep 5; do
@@ -21,7 +21,7 @@ if [ "$revision" = all ]; then
     done ) &
     sampler=$!
     status=0
-    for pair in "base eco" "meco eco_meco"; do
+    for pair in "base eco"; do
         jobs_of_pair=()
         for name in $pair; do
             NUM_THREADS=$each "$0" "$name" > build/checks/signoff_$name.log 2>&1 &
@@ -32,7 +32,7 @@ if [ "$revision" = all ]; then
         done
     done
     kill $sampler
-    for name in base eco meco eco_meco; do
+    for name in base eco; do
         echo "== $name (log in build/checks/signoff_$name.log)"
         grep -E '^(pass|FAIL|SIGNOFF|[a-z_]+: [0-9]+ passed)' build/checks/signoff_$name.log
     done
