@@ -1987,6 +1987,69 @@ module dedisp_tb;
     reg_check(ADDR_SLOPE_INDEX);
   endtask
 
+  // ID read with a core reset offset_ns after edge edge_number of the request
+  task automatic id_read_under_reset(input int edge_number, input real offset_ns, output int ack_edge,
+                                     output logic [31:0] read_data);
+    bit acknowledged;
+
+    fork
+      bare_access(0, ADDR_ID, $urandom, CONTROL_NONE, read_data, acknowledged);
+      begin
+        @(request_driven);
+        repeat (edge_number) @(posedge clk_cfg);
+        pulse_core_reset(offset_ns);
+      end
+    join
+    if (!acknowledged)
+      fail("ID read under a core reset not acknowledged");
+
+    // the master samples cfg_ack an edge after it rises, so this counts the edges from the reset to the rise
+    ack_edge = $rtoi($floor((xfer_ack_time - reset_assert_time) / CFG_PERIOD_NS));
+
+    // settle before the next request
+    while (!rst_core_n)
+      @(posedge clk_cfg);
+    repeat (8) @(posedge clk_cfg);
+  endtask
+
+  // late settling moves the acknowledge at random, so the sweep repeats until both early edges are hit
+  task automatic sweep_id_read();
+    real offsets [3] = '{3.0, 19.0, 35.0};
+    int counts [5];
+    int ack_edge;
+    int early_limit;
+    int kind;
+    logic [31:0] read_data;
+    real rise_time;
+
+    early_limit = 2 + settle_margin();
+    foreach (counts[k])
+      counts[k] = 0;
+    for (int round = 0; round < 4 && (counts[1] == 0 || counts[2] == 0); round++)
+      for (int edge_number = 0; edge_number <= ACCESS_LIMIT + 2 * settle_margin(); edge_number++)
+        foreach (offsets[i]) begin
+          id_read_under_reset(edge_number, offsets[i], ack_edge, read_data);
+          rise_time = xfer_ack_time - CFG_PERIOD_NS;
+          if (ack_edge <= early_limit) begin
+            if (read_data !== id_value)
+              fail($sformatf("ID read acknowledged at clk_cfg edge %0d after a core reset gave %h, expected %h",
+                             ack_edge, read_data, id_value));
+            kind = ack_edge < 0 ? 0 : ack_edge;
+          end else if (rise_time > reset_assert_time + RESET_MIN_NS) begin
+            if (read_data !== 0)
+              fail($sformatf("ID read cut off by a core reset gave %h, expected 0", read_data));
+            kind = 4;
+          end else begin
+            fail($sformatf("ID read acknowledged at clk_cfg edge %0d of a core reset", ack_edge));
+          end
+          counts[kind]++;
+        end
+    $display("ID read under a core reset: acknowledged %0d times before it, %0d at the first clk_cfg edge after it, %0d at the second, %0d at the third, %0d after it with read data 0",
+             counts[0], counts[1], counts[2], counts[3], counts[4]);
+    if (counts[1] == 0 || counts[2] == 0)
+      fail("bench error: no acknowledge at the first or the second clk_cfg edge after a core reset");
+  endtask
+
   // a read of SLOPE_DATA abandoned by a register-port reset advanced the index once or not at all
   task automatic resolve_index();
     logic [31:0] value;
@@ -2037,6 +2100,9 @@ module dedisp_tb;
         transfer_under_reset(kind[0], kind[1], edge_number);
     $display("reset sweep: core reset %0d performed before it, %0d after it, %0d dropped; register-port reset %0d performed, %0d abandoned",
              outcomes_before, outcomes_after, outcomes_dropped, outcomes_performed, outcomes_skipped);
+
+    // core reset just before the acknowledge of an ID read
+    sweep_id_read();
     check_reset_values();
     load_steps_again();
 
