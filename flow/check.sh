@@ -60,6 +60,46 @@ spares_fault() {
     grep -q '^FAIL  spares_writer' $out/far_spares_check.log
 }
 
+# the crossing check must fail on a copy of the RTL in which rst_core_n clears read_data_hold
+crossings_fault() {
+    local copy=$out/held_reset
+    rm -rf "$copy"
+    mkdir -p "$copy"
+    cp -r rtl "$copy/"
+    patch -d "$copy" -p1 --no-backup-if-mismatch --quiet < tests/faults/held_reset.patch || return 1
+    sed "s|\"rtl/|\"$copy/rtl/|" design.json > "$copy/design.json"
+    if python3 flow/check_crossings.py "$copy/design.json" > "$out/held_reset_check.log" 2>&1; then
+        echo "the check passed a held register cleared by its own domain's reset"
+        return 1
+    fi
+    grep -q '^FAIL  held_reset: u_cfg.read_data_hold ' "$out/held_reset_check.log"
+}
+
+crossings() {
+    python3 flow/check_crossings.py design.json || return 1
+    make rev2 > "$out/crossings_rev2.log" 2>&1 || { cat "$out/crossings_rev2.log"; return 1; }
+    python3 flow/check_crossings.py build/rev2/design.json
+}
+
+# the layer check must fail on a copy of the scripts in which global routing reaches met5
+layers_fault() {
+    local copy=$out/signal_met5
+    rm -rf "$copy"
+    mkdir -p "$copy/flow" "$copy/eco"
+    cp flow/*.tcl "$copy/flow/"
+    cp eco/*.tcl "$copy/eco/"
+    patch -d "$copy" -p1 --no-backup-if-mismatch --quiet < tests/faults/signal_met5.patch || return 1
+    if CHECK_SCRIPTS="$copy/flow $copy/eco" tclsh flow/check_layers.tcl > "$out/signal_met5_check.log" 2>&1; then
+        echo "the check passed a script that routes signals on met5"
+        return 1
+    fi
+    grep -q "^FAIL  routing_layers: $copy/flow/groute.tcl:" "$out/signal_met5_check.log"
+}
+
+step crossings crossings
+step crossings_fault crossings_fault
+step layers tclsh flow/check_layers.tcl
+step layers_fault layers_fault
 step function signoff_partial --only lock,design,bench,coverage,mutants --out build/signoff/function
 step function_rev2 signoff_rev2 --only design,bench,coverage,mutants --out build/signoff/function_rev2
 step place make place spares NUM_THREADS="$threads"

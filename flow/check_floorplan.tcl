@@ -369,11 +369,6 @@ set supply_layers [lsort -unique $supply_layers]
 result [expr {$signal_special == 0 && "met5" in $supply_layers && "met4" in $supply_layers}] grid_layers \
     "grid on [join $supply_layers {, }], $signal_special signal shapes on met5"
 
-if {[info exists ::env(FLOW_LAYERS)]} {
-    set flow_layers $::env(FLOW_LAYERS)
-    result [expr {$flow_layers eq "met1-met4"}] flow_layers "the flow routes signals on $flow_layers"
-}
-
 # Spare sets: about 1% of the instances, and each control unit's minimum within reach of its
 # anchor, the median of its registers with a reset. CHECK_SPARES=1 asks for them on a placed
 # database; a routed one must have them.
