@@ -155,7 +155,7 @@ $(BUILD)/route/dedisp.odb: $(BUILD)/route/inputs.sha256
 export PYTHONDONTWRITEBYTECODE := 1
 
 # Closure runs in four rounds, each on the extracted wires of the database before it: close_1 on
-# the routed database, close_2 on close_1, close_3 on close_2 and close on close_3. A net that a
+# the routed database, close_2 on close_1, close_3 on close_2 and close_4 on close_3. A net that a
 # round splits is judged again only in the round after it. Extraction runs in a session of its
 # own, since it drops the router's patches.
 # $(call close_round,ROUND,DATABASE BEFORE IT,SETTINGS); CLOSE_CLOCK_BALANCE=1 balances the tree again on
@@ -177,7 +177,22 @@ endef
 $(eval $(call close_round,close_1,route,CLOSE_CLOCK_BALANCE=1 CLOSE_HOLD_REPAIR=0))
 $(eval $(call close_round,close_2,close_1,CLOSE_CLOCK_BALANCE=1 CLOSE_HOLD_REPAIR=0))
 $(eval $(call close_round,close_3,close_2,CLOSE_CLOCK_BALANCE=1))
-$(eval $(call close_round,close,close_3))
+$(eval $(call close_round,close_4,close_3))
+
+# The last stage buffers nets whose driver is within 3% of its capacitance limit on the extracted
+# wires (flow/capacitance.tcl gives why the rounds above miss them), then antenna sessions as after
+# a round.
+$(BUILD)/close_rc/inputs.sha256: $(BUILD)/close_4/dedisp.odb FORCE
+	$(call hash,$(FLOW_COMMON) flow/extract.tcl $(BUILD)/close_4/dedisp.odb)
+
+$(BUILD)/close_rc/slow.spef: $(BUILD)/close_rc/inputs.sha256
+	$(call run,close_rc,env EXTRACT_DB=$(BUILD)/close_4/dedisp.odb EXTRACT_OUT=$(BUILD)/close_rc $(OPENROAD) flow/extract.tcl)
+
+$(BUILD)/close/inputs.sha256: $(BUILD)/close_rc/slow.spef FORCE
+	$(call hash,$(FLOW_COMMON) flow/capacitance.tcl flow/paths.tcl flow/reroute.tcl flow/antenna.tcl flow/antenna.sh constraints/dedisp.sdc $(BUILD)/close_4/dedisp.odb $(BUILD)/close_rc/slow.spef $(BUILD)/close_rc/fast.spef)
+
+$(BUILD)/close/dedisp.odb: $(BUILD)/close/inputs.sha256
+	$(call run,close,env CLOSE_DB=$(BUILD)/close_4/dedisp.odb CLOSE_SPEF=$(BUILD)/close_rc CLOSE_OUT=$(BUILD)/close bash -c '$(OPENROAD) flow/capacitance.tcl && flow/antenna.sh $(BUILD)/close')
 
 $(BUILD)/final/inputs.sha256: $(BUILD)/views/done $(BUILD)/close/dedisp.odb FORCE
 	$(call hash,flow/gds.py $(BUILD)/close/dedisp.def $(BUILD)/views/*.lef $(PLATFORM_DIR)/sky130hd.lyt $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds))
