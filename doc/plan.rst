@@ -835,6 +835,15 @@ next. A round works as follows.
   sessions of ``flow/antenna.tcl``; a failure of any other kind, or a stop
   in the round run again, ends the stage.
 
+The rounds take their misses from the timer's list of violators, which can
+leave out a macro's output pin over its capacitance limit. A last stage
+(``flow/capacitance.tcl``) therefore reads the worst pin against its
+capacitance limit on the fourth round's extraction, puts a ``buf_4`` beside
+the driver of its net for all of its loads, and repeats until the worst pin
+is 3% inside its limit, for the difference between closure's extraction and
+sign-off's. Only the new nets and those of the cells around each buffer are
+routed again.
+
 Closure aims inside sign-off's bars so that the ECO, which works on this
 database with the clock tree frozen, starts with room. The ECO reroutes the
 131 output nets and, in the router's first passes, the neighbours of every
