@@ -71,6 +71,9 @@ record  commit    setup   TNS       overflow  hold    clk slew  slew     antenna
 016 S3  60197a1   +0.790  0         0         +0.083  113.9     0        pass     pass  pass  0.05%     173.8    634,476   PASS, release 1.1 (ECO)
 017 T1  0d5aa88+  +0.961  0         0         +0.081  114.7     0        pass     pass  pass  0.05%     174.7    641,594   PASS; own arrival FAIL
 017 T1  0d5aa88+  +0.961  0         0         +0.081  114.7     0        pass     pass  pass  0.05%     174.9    641,749   PASS (ECO); arrival FAIL
+018 U1  8ca0105   n/a     n/a       0         n/a     n/a       1        pass     pass  pass  n/a       n/a      n/a       FAIL, electrical (1 pin)
+018 U1  c72dafa   +0.102  0         0         +0.079  130.9     0        pass     pass  pass  0.05%     176.1    645,448   PASS, own steps pass
+018 U1  c72dafa   +0.102  0         0         +0.079  130.9     0        pass     pass  pass  0.05%     176.2    645,618   PASS (ECO revision)
 ======  ========  ======  ========  ========  ======  ========  =======  =======  ====  ====  ========  =======  ========  ==========================
 
 A commit with a plus ran with the working changes that record names. Record
@@ -94,5 +97,9 @@ round, and S3 is release 1.1, signed off by ``--release`` runs on both
 layouts (the record gives why its sign-off step ran twice); S2 ran at 7
 threads. Record 017's run T1 is a development build with the spare sets,
 from release 1.1's placement on the flow of ``0d5aa88``; its first closure
-round was stopped and run again (the record gives why). Hold in
-record 006 is the worst over modes, -6.69 ns in shift at ss.
+round was stopped and run again (the record gives why). Record 018's run
+U1 is a clean checkout of ``8ca0105``, whose sign-off failed both revisions
+on one pin and was stopped before its own steps; the same build folder was
+moved on to ``c72dafa``, where make ran the last two closure stages and
+everything after them again. Hold in record 006 is the worst over modes,
+-6.69 ns in shift at ss.
