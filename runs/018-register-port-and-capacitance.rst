@@ -176,6 +176,12 @@ threads each, then the project's own steps::
     eco: 11 passed, 0 failed
     peak memory in use: 35.2 GB of 47.2 GB
 
+``signoff run --release`` then ran on both layouts, each in a folder of its
+own, side by side::
+
+    SIGNOFF PASS dedisp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS dedisp_eco: 31 passed; not applicable: rebuilt, levels, faults
+
 The arrival step on sign-off's slow-corner extraction::
 
     register and sram clock pins: 7165, earliest 5.891 ns at g_stage1[0].u_lane/accumulator[10]$_DFF_P_/CLK, mean 6.058 ns, latest 6.248 ns at g_fine[14].u_lane/selected[6]$_DFF_P_/CLK
