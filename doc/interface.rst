@@ -329,8 +329,11 @@ side always sees a reset before any toggle that it moves.
   synchronizer that settles late. If ``rst_core_n`` asserts before the third
   ``clk_cfg`` edge after ``rst_cfg_n`` rises (the fourth if the level's
   synchronizer settles a cycle late), a request raised since then waits in the
-  same way. Each request is acknowledged exactly once, and none is performed
-  twice.
+  same way. If ``rst_core_n`` asserts again before the first ``clk_cfg`` edge
+  that follows the second ``clk_core`` edge after it rose (one ``clk_cfg`` edge
+  later if the level's synchronizer settles a cycle late), a request that
+  waited through the earlier reset or rose since it ended waits in the same
+  way. Each request is acknowledged exactly once, and none is performed twice.
 
 ``rst_cfg_n`` alone
 
